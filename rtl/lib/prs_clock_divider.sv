@@ -8,8 +8,9 @@ module prs_clock_divider (
 );
 
   logic divided;
+  logic test_mode_inverted;
 
-  // Hold the divided clock low in reset and in test mode
+  // Hold the divided clock low in reset, and clear it in test mode
   always_ff @(posedge clock) begin
     if (!reset_n || test_mode) begin
       divided <= 1'b0;
@@ -18,8 +19,18 @@ module prs_clock_divider (
     end
   end
 
-  BUFx4_ASAP7_75t_R u_cell (
+  INVx1_ASAP7_75t_R u_test_inverter (
+    .A (test_mode),
+    .Y (test_mode_inverted)
+  );
+
+  // Gate the output with test mode, so that the divided clock is low as soon
+  // as test mode is entered and the pin is a constant in the test modes. The
+  // divider's own flop holds its level while test_clk is quiet, and the clock
+  // goes on from that level when test mode is left.
+  AND2x4_ASAP7_75t_R u_cell (
     .A (divided),
+    .B (test_mode_inverted),
     .Y (clock_out)
   );
 
