@@ -40,9 +40,9 @@ module prs_top (
   input  logic          test_mode,
   input  logic          scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [151:0]  scan_in,
+  input  logic [152:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [151:0]  scan_out
+  output logic [152:0]  scan_out
 );
 
   // Shift clock phases
@@ -353,9 +353,8 @@ module prs_top (
   logic [7:0][127:0] tile_vec_hash;
   logic [7:0][31:0]  tile_vec_meta;
   logic [7:0][31:0]  tile_cfg_rdata;
-  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0][17:0]  tile_scan_in;
   logic [7:0][17:0]  tile_scan_out;
-  // verilator lint_on UNUSEDSIGNAL
 
   prs_tile u_tile_0 (
     .clk              (column_clock[0]),
@@ -379,7 +378,7 @@ module prs_top (
     .cfg_rdata        (tile_cfg_rdata[0]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[17:0]),
+    .scan_in          (tile_scan_in[0]),
     .scan_out         (tile_scan_out[0])
   );
 
@@ -405,7 +404,7 @@ module prs_top (
     .cfg_rdata        (tile_cfg_rdata[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[35:18]),
+    .scan_in          (tile_scan_in[1]),
     .scan_out         (tile_scan_out[1])
   );
 
@@ -431,7 +430,7 @@ module prs_top (
     .cfg_rdata        (tile_cfg_rdata[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[53:36]),
+    .scan_in          (tile_scan_in[2]),
     .scan_out         (tile_scan_out[2])
   );
 
@@ -457,7 +456,7 @@ module prs_top (
     .cfg_rdata        (tile_cfg_rdata[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[71:54]),
+    .scan_in          (tile_scan_in[3]),
     .scan_out         (tile_scan_out[3])
   );
 
@@ -483,7 +482,7 @@ module prs_top (
     .cfg_rdata        (tile_cfg_rdata[4]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[89:72]),
+    .scan_in          (tile_scan_in[4]),
     .scan_out         (tile_scan_out[4])
   );
 
@@ -509,7 +508,7 @@ module prs_top (
     .cfg_rdata        (tile_cfg_rdata[5]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[107:90]),
+    .scan_in          (tile_scan_in[5]),
     .scan_out         (tile_scan_out[5])
   );
 
@@ -535,7 +534,7 @@ module prs_top (
     .cfg_rdata        (tile_cfg_rdata[6]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[125:108]),
+    .scan_in          (tile_scan_in[6]),
     .scan_out         (tile_scan_out[6])
   );
 
@@ -561,7 +560,7 @@ module prs_top (
     .cfg_rdata        (tile_cfg_rdata[7]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[143:126]),
+    .scan_in          (tile_scan_in[7]),
     .scan_out         (tile_scan_out[7])
   );
 
@@ -702,7 +701,75 @@ module prs_top (
 
   assign config_read_data = config_read_chain[3];
 
-  // Scan chains are stitched after synthesis
-  assign scan_out = '0;
+  // Scan paths to and from the tiles' chains, on the tiles' phases
+  logic [3:0] phase_clock;
+
+  assign phase_clock = {column_clock[3], column_clock[2], column_clock[1], core_clock};
+
+  prs_tile_scan #(.PHASE(0)) u_tile_scan_0 (
+    .phase_clock   (phase_clock),
+    .scan_in       (scan_in[17:0]),
+    .tile_scan_in  (tile_scan_in[0]),
+    .tile_scan_out (tile_scan_out[0]),
+    .scan_out      (scan_out[17:0])
+  );
+
+  prs_tile_scan #(.PHASE(1)) u_tile_scan_1 (
+    .phase_clock   (phase_clock),
+    .scan_in       (scan_in[35:18]),
+    .tile_scan_in  (tile_scan_in[1]),
+    .tile_scan_out (tile_scan_out[1]),
+    .scan_out      (scan_out[35:18])
+  );
+
+  prs_tile_scan #(.PHASE(2)) u_tile_scan_2 (
+    .phase_clock   (phase_clock),
+    .scan_in       (scan_in[53:36]),
+    .tile_scan_in  (tile_scan_in[2]),
+    .tile_scan_out (tile_scan_out[2]),
+    .scan_out      (scan_out[53:36])
+  );
+
+  prs_tile_scan #(.PHASE(3)) u_tile_scan_3 (
+    .phase_clock   (phase_clock),
+    .scan_in       (scan_in[71:54]),
+    .tile_scan_in  (tile_scan_in[3]),
+    .tile_scan_out (tile_scan_out[3]),
+    .scan_out      (scan_out[71:54])
+  );
+
+  prs_tile_scan #(.PHASE(0)) u_tile_scan_4 (
+    .phase_clock   (phase_clock),
+    .scan_in       (scan_in[89:72]),
+    .tile_scan_in  (tile_scan_in[4]),
+    .tile_scan_out (tile_scan_out[4]),
+    .scan_out      (scan_out[89:72])
+  );
+
+  prs_tile_scan #(.PHASE(1)) u_tile_scan_5 (
+    .phase_clock   (phase_clock),
+    .scan_in       (scan_in[107:90]),
+    .tile_scan_in  (tile_scan_in[5]),
+    .tile_scan_out (tile_scan_out[5]),
+    .scan_out      (scan_out[107:90])
+  );
+
+  prs_tile_scan #(.PHASE(2)) u_tile_scan_6 (
+    .phase_clock   (phase_clock),
+    .scan_in       (scan_in[125:108]),
+    .tile_scan_in  (tile_scan_in[6]),
+    .tile_scan_out (tile_scan_out[6]),
+    .scan_out      (scan_out[125:108])
+  );
+
+  prs_tile_scan #(.PHASE(3)) u_tile_scan_7 (
+    .phase_clock   (phase_clock),
+    .scan_in       (scan_in[143:126]),
+    .tile_scan_in  (tile_scan_in[7]),
+    .tile_scan_out (tile_scan_out[7]),
+    .scan_out      (scan_out[143:126])
+  );
+  // The top's own chains are stitched after synthesis
+  assign scan_out[152:144] = '0;
 
 endmodule
