@@ -59,8 +59,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Lockup latches
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*", "scan_return_*"]
-reason = "DLLx1 lockup latches where a scan chain steps to a later shift phase, and before the tail flop on the way back to phase 0"
+names = ["u_tile_scan_*"]
+reason = "DLLx1 lockup latches of the tiles' scan paths, where a chain steps to a later shift phase, and before the tail flop on the way back to phase 0"
 
 # Response bit 0
 [[allow]]

@@ -64,13 +64,14 @@ else
   $(warning no tile LEF at $(TILE_LEF), so the top has no floorplan)
 endif
 
-# Scan flops swapped in at the floorplan, and the chains stitched with their
-# head, transit and tail flops after a first global placement. The divider
-# and the reset synchronizers stay plain.
+# Scan flops swapped in at the floorplan, and the top's own chains stitched
+# after a first global placement, when the tiles' scan paths from the RTL
+# are moved next to the tile pins. The divider, the reset synchronizers and
+# the scan paths' own flops stay plain.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export SCAN_FLOP_MAP = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 export SCAN_ENABLE_PORT = scan_en
-export SCAN_EXCLUDE = u_clock_divider.* u_core_reset_synchronizer.* u_axi_reset_synchronizer.*
+export SCAN_EXCLUDE = u_clock_divider.* u_core_reset_synchronizer.* u_axi_reset_synchronizer.* u_tile_scan_*
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_top.tcl
 
 # Macros, and the regions of the mask path's spine registers, of each
@@ -80,6 +81,8 @@ export MACRO_PLACE_HALO = 2 2
 export SPINE_MIDDLE_CELLS ?= u_mask_spine/*
 export COLLECTOR_STAGE_CELLS ?= u_collector_stage_%/*
 export COLLECTOR_REGISTER_CELLS ?= u_collector.*
+export INPUT_FRAMER_CELLS ?= u_input_stage.g_stream* u_input_stage.next_slot* u_input_stage.sync_seen*
+export INPUT_FRAMER_WIDTH ?= 60
 
 # Rows stop 3.24 um short of a macro's side, so the channels between tiles
 # (6.2 um) get no rows and hold wires only
@@ -104,6 +107,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/keep_cells.tcl
 export TNS_END_PERCENT = 100
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/fastroute.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/report_place.tcl
+
+# Every output port gets a buffer of its own before repair, the scan_out
+# ports of the chains stitched after global placement too
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/output_buffers.tcl
+export OUTPUT_BUFFER_CELL = $(HOLD_BUF_CELL)
 
 # Clock tree, with the SRAM off it while it is built and setup and hold
 # repair behind it. Hold repair may add buffers up to half the cell count.

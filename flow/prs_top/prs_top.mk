@@ -18,7 +18,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(wildcard flow/prs_top/floorplan.py flow/
   flow/prs_top/pins.tcl flow/prs_top/pdn.tcl flow/prs_top/vector_pins.tcl flow/prs_top/fastroute.tcl) \
   flow/common/scan_swap.tcl scripts/bumps.py
 TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/prs_top/keep_cells.tcl flow/prs_top/report_place.tcl \
-  flow/common/report_place.tcl flow/prs_top/scan_top.tcl flow/common/scan_stitch.tcl
+  flow/common/report_place.tcl flow/prs_top/scan_top.tcl flow/common/scan_stitch.tcl \
+  flow/common/output_buffers.tcl
 TOP_CTS_INPUTS := $(TOP_CONFIG) flow/prs_top/flow.sdc flow/prs_top/clock_prepare.tcl flow/prs_top/clock_tree.tcl \
   flow/prs_top/report_paths.tcl flow/common/clock_tree.tcl flow/common/timing_summary.tcl flow/common/wire_rc.tcl
 TOP_ROUTE_INPUTS := $(TOP_CONFIG) flow/prs_top/fastroute.tcl flow/prs_top/global_route.tcl \

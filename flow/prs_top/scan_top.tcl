@@ -3,15 +3,19 @@
 # Runs as POST_GLOBAL_PLACE_TCL of prs_top. It needs scan_swap.tcl as
 # POST_FLOORPLAN_TCL with SCAN_FLOP_MAP and SCAN_ENABLE_PORT as in the tile,
 # and SCAN_EXCLUDE naming the flops that stay plain (u_clock_divider.*,
-# u_core_reset_synchronizer.*, u_axi_reset_synchronizer.*). The swap must
-# leave these and the macros as they are.
+# u_core_reset_synchronizer.*, u_axi_reset_synchronizer.*, and the head,
+# transit and tail flops of the tiles' scan paths, u_tile_scan_*). The swap
+# must leave these and the macros as they are.
+#
+# The scan paths to and from the tiles' chains, with their lockup latches,
+# are in the RTL. This script stitches the top's own flops into the chains
+# whose scan_in feeds nothing, and moves each tile's path cells next to the
+# tile's scan pins, so that every hop between phases is short.
 
 # stitch the top's own flops into the chains that feed no tile
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 set db [ord::get_db]
-set flop_master [$db findMaster DFFHQNx1_ASAP7_75t_R]
-set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # check that the excluded flops stay out of the chains
@@ -26,81 +30,62 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find the net of a clock mux. The global placement removes the mux's
-# output buffer unless it is kept, so its gate may drive the net instead.
-proc clock_net {name} {
-  set block [ord::get_db_block]
-  foreach cell {u_cell u_gate} {
-    set inst [$block findInst $name.$cell]
-    if {$inst ne "NULL"} {
-      return [[$inst findITerm Y] getNet]
-    }
-  }
-  error "scan_top.tcl: no clock mux $name"
-}
-set core_clock [clock_net u_core_clock_mux]
-set phase_clock(0) $core_clock
-for {set phase 1} {$phase < 4} {incr phase} {
-  set phase_clock($phase) [clock_net u_column_clock_mux_$phase]
+# Move a cell next to a tile pin, into the spine by rows. The detailed
+# placement makes it legal.
+proc move_cell {inst x y} {
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
 }
 
-# find the phase of the column clock mux that drives a net
-proc clock_phase {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" &&
-        [regexp {^u_column_clock_mux_(\d)\.u_(cell|gate)$} [[$iterm getInst] getName] -> phase]} {
-      return $phase
-    }
-  }
-  error "scan_top.tcl: [$net getName] comes from no column clock mux"
+# Whether an instance is a buffer or an inverter that the placement or the
+# repair may have put on a scan path
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# Find the scan_in port behind a net, through the port buffer and the
-# buffers and inverter pairs that the timing-driven placement adds.
-proc port_index {net} {
-  set start [$net getName]
+# The scan path cell that drives a net, through repeaters, or NULL
+proc path_driver {net tile_number} {
   while {$net ne "NULL"} {
-    foreach port [$net getBTerms] {
-      if {[regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
-        return $index
-      }
-    }
     set driver "NULL"
     foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
+      if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      break
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    if {[string match "u_tile_scan_$tile_number.*" [$driver getName]]} {
+      return $driver
+    }
+    if {![is_repeater $driver]} {
+      return "NULL"
     }
     set net [[$driver findITerm A] getNet]
   }
-  error "scan_top.tcl: no scan_in port behind $start"
+  return "NULL"
 }
 
-# Add a cell near a tile pin, moved into the spine by rows. The detailed
-# placement makes it legal.
-proc add_cell {master name clock data x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm CLK] connect $clock
-  [$inst findITerm D] connect $data
-  set net [odb::dbNet_create $block ${name}_out]
-  if {[$master findMTerm QN] ne "NULL"} {
-    [$inst findITerm QN] connect $net
-  } else {
-    [$inst findITerm Q] connect $net
+# The scan path cells that a net feeds through their D pins, through
+# repeaters
+proc path_loads {net tile_number} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "D" && [string match "u_tile_scan_$tile_number.*" [$inst getName]]} {
+      lappend loads $inst
+    } elseif {[is_repeater $inst]} {
+      lappend loads {*}[path_loads [[$inst findITerm Y] getNet] $tile_number]
+    }
   }
-  return $net
+  return $loads
 }
 
-# Every chain of a tile: head flop on phase 0, one transit flop on each
-# phase below the tile's, a lockup latch on each step up, the tile's body,
-# a lockup latch on phase 0 where the tile is on a later phase, and the
-# tail flop.
+# Every chain of a tile: from the tile's scan_in pin back to the head flop,
+# and from the tile's scan_out pin on to the tail flop
 set tiles {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -108,59 +93,59 @@ foreach inst [$block getInsts] {
     lappend tiles $inst
   }
 }
-set latches 0
-set stages 0
+if {[llength $tiles] != 8} {
+  error "scan_top.tcl: [llength $tiles] tiles with scan pins, expected 8"
+}
+set moved 0
 foreach tile $tiles {
-  set phase [clock_phase [[$tile findITerm clk] getNet]]
+  if {![regexp {(\d+)$} [$tile getName] -> tile_number]} {
+    error "scan_top.tcl: no number in [$tile getName]"
+  }
   lassign [center $tile] tile_x tile_y
   set chain 0
   while {[set body_in [$tile findITerm "scan_in\[$chain\]"]] ne "NULL"} {
     set body_out [$tile findITerm "scan_out\[$chain\]"]
-    set data [$body_in getNet]
-    set index [port_index $data]
-    $body_in disconnect
 
-    # climb from the head flop to the tile's phase
+    # the climb, from the cell at the tile pin back to the head flop
+    set climb {}
+    set net [$body_in getNet]
+    while {$net ne "NULL" && [set driver [path_driver $net $tile_number]] ne "NULL"} {
+      set climb [linsert $climb 0 $driver]
+      set net [[$driver findITerm D] getNet]
+    }
+    if {![llength $climb] || ![string match *u_head* [[lindex $climb 0] getName]]} {
+      error "scan_top.tcl: scan_in\[$chain\] of [$tile getName] has no head flop"
+    }
     lassign [center $body_in] x y
     set step [expr {$y < $tile_y ? -$row_height : $row_height}]
-    set y [expr {$y + 8 * $step}]
-    set data [add_cell $flop_master scan_head_$index $core_clock $data $x $y]
-    incr stages
-    for {set launch 0} {$launch < $phase} {incr launch} {
+    set y [expr {$y + 7 * $step}]
+    foreach inst $climb {
       set y [expr {$y + $step}]
-      set data [add_cell $latch_master scan_lockup_${index}_$launch $phase_clock($launch) $data $x $y]
-      incr latches
-      if {$launch + 1 < $phase} {
-        set y [expr {$y + $step}]
-        set data [add_cell $flop_master scan_transit_${index}_[expr {$launch + 1}] \
-          $phase_clock([expr {$launch + 1}]) $data $x $y]
-        incr stages
-      }
+      move_cell $inst $x $y
+      incr moved
     }
-    $body_in connect $data
 
-    # return to phase 0
+    # the return, from the tile pin on to the tail flop
+    set return {}
+    set net [$body_out getNet]
+    while {$net ne "NULL" && [llength [set loads [path_loads $net $tile_number]]] == 1} {
+      set inst [lindex $loads 0]
+      lappend return $inst
+      set output [expr {[[$inst getMaster] findMTerm QN] ne "NULL" ? "QN" : "Q"}]
+      set net [[$inst findITerm $output] getNet]
+    }
+    if {![llength $return] || ![string match *u_tail* [[lindex $return end] getName]]} {
+      error "scan_top.tcl: scan_out\[$chain\] of [$tile getName] reaches no tail flop"
+    }
     lassign [center $body_out] x y
-    set y [expr {$y + 8 * $step}]
-    set data [$body_out getNet]
-    if {$data eq "NULL"} {
-      set data [odb::dbNet_create $block scan_body_${index}_out]
-      $body_out connect $data
-    }
-    if {$phase > 0} {
-      set data [add_cell $latch_master scan_return_$index $core_clock $data $x $y]
+    set y [expr {$y + 7 * $step}]
+    foreach inst $return {
       set y [expr {$y + $step}]
-      incr latches
+      move_cell $inst $x $y
+      incr moved
     }
-    set data [add_cell $flop_master scan_tail_$index $core_clock $data $x $y]
-    incr stages
-
-    # drive scan_out from the tail flop
-    set out_port [$block findBTerm "scan_out\[$index\]"]
-    free_output $out_port
-    $out_port connect $data
     incr chain
   }
-  puts "scan_top.tcl: [$tile getName] on phase $phase, $chain chains"
+  puts "scan_top.tcl: [$tile getName] with $chain chains"
 }
-puts "scan_top.tcl: $stages head, transit and tail flops, $latches lockup latches"
+puts "scan_top.tcl: $moved head, transit, tail and lockup cells moved next to the tile pins"
