@@ -76,7 +76,7 @@ AXI clock has restarted.
 Scan
 ----
 
-The block has 152 scan chains: 144 pass through the tiles and 8 hold the
+The block has 153 scan chains: 144 pass through the tiles and 9 hold the
 top's own flops. Each chain is under 500 flops, and the lengths lie within
 10% of each other. ``doc/chain_map_prs_top.tsv`` lists every chain with its
 length, phases and lockup latches. The chains shift on four phases of

@@ -109,9 +109,10 @@ Top ports
      - out
      - south
      - The AXI clock, ``clk`` divided by two. The AXI ports are timed
-       against this pin. It stays low while the core is in reset. While
-       ``test_mode`` is high it holds its level until the first ``test_clk``
-       pulse and is low from then on.
+       against this pin. It stays low while the core is in reset, and is
+       low as long as ``test_mode`` is high. The divider keeps its level
+       while ``test_clk`` is quiet, so after test mode the clock goes on
+       from the level that it had when test mode was entered.
    * - ``test_clk``
      - in
      - south
@@ -124,12 +125,13 @@ Top ports
      - in
      - south
      - Shift enable of the scan chains.
-   * - ``scan_in[151:0]``, ``scan_out[151:0]``
+   * - ``scan_in[152:0]``, ``scan_out[152:0]``
      - in, out
      - south
-     - Scan chains 0 to 143 pass through tile ``k = chain div 18``; chains
-       144 to 151 hold the top's own flops. Inserted after synthesis; the
-       RTL ties ``scan_out`` low.
+     - Scan chains 0 to 143 pass through tile ``k = chain div 18``, by the
+       head, transit and tail flops and lockup latches that the RTL holds;
+       chains 144 to 152 hold the top's own flops, stitched after
+       synthesis, and the RTL ties their ``scan_out`` low.
 
 AXI4-Lite is the only port that runs on the divided clock. Every AXI input is
 sampled, and every AXI output changes, on the rising edge of ``axi_clk_out``.

@@ -232,7 +232,8 @@ pulse while the core is in reset.
 In test mode a clock mux for each tile column, one for the top's core flops
 and the SRAM, and one after the divider for the AXI flops select the test
 clocks, so every flop has a test clock. The divider's own flop is held by
-``test_mode`` and is kept out of the scan chains. Tiles ``k`` and ``k+4`` run
+``test_mode`` and is kept out of the scan chains, and ``test_mode`` gates its
+output low, so that ``axi_clk_out`` is a constant in the test modes. Tiles ``k`` and ``k+4`` run
 on ``shift_clk[k mod 4]``. The phase generator delays ``test_clk`` by one,
 two and three delay sections of 1.25 ns each at the slow corner (less at the
 typical and fast corners). While ``scan_en`` is low, a bypass mux in each
@@ -250,7 +251,10 @@ Resets
 
 ``rst_n`` enters a synchronizer on ``clk`` with asynchronous assertion and
 gives the synchronous reset of the top's core flops and of every tile. In
-test mode the synchronizer is bypassed by the pin. ``s_axi_aresetn`` enters
+test mode the synchronizer is bypassed by the pin, and the pin no longer
+clears its stages, so that it is timed as data against the test clock only.
+The bypass is a single AND-OR cell in the RTL, so that in functional mode
+the pin reaches nothing but the stages' clear pins. ``s_axi_aresetn`` enters
 its own synchronizer on the AXI clock, also with asynchronous assertion. A
 core reset stops the AXI clock, so the AXI domain leaves reset only two AXI
 clock edges after both its pin has risen and the clock has restarted. This
@@ -392,8 +396,8 @@ after a first global placement, at both levels.
    * - 18 in each tile (144)
      - about 360 (6,480 flops at 16 TCAM entries)
      - the tile's phase
-   * - 8 in the top
-     - about 370
+   * - 9 in the top
+     - about 380 (3,430 flops)
      - ``shift_clk0``
 
 Every ``scan_in`` is captured at the top by a head flop on ``shift_clk0``. A
@@ -403,7 +407,10 @@ latch (DLLx1, transparent while the launching phase is low). No step spans
 more than one phase, so every lockup latch sees at most 1.25 ns against its
 2.5 ns window at every corner. The body's last flop returns through a lockup
 latch on ``shift_clk0`` (open from 2.5 to 5 ns) to a tail flop on
-``shift_clk0``, which drives ``scan_out``. That latch closes on the tail
+``shift_clk0``, which drives ``scan_out``. These head, transit and tail flops
+and lockup latches are in the RTL (``prs_tile_scan``), so that the RTL and
+the layout feed each tile's ``scan_in`` pins alike; the scan insertion
+leaves them plain and places them next to the tile's pins. That latch closes on the tail
 flop's own edge, so the chain length is the same at every corner. A chain of
 the longest phase then holds its body plus at most five head, transit and
 tail flops, which keeps every chain under 500 flops and within 10% of the
