@@ -4,7 +4,8 @@ module prs_clock_divider (
   input  logic clock,
   input  logic reset_n,
   input  logic test_mode,
-  output logic clock_out
+  output logic clock_out,
+  output logic pin_out
 );
 
   logic divided;
@@ -19,19 +20,26 @@ module prs_clock_divider (
     end
   end
 
+  // The divided clock for the AXI flops, through a buffer that the clock tree
+  // builder follows
+  BUFx4_ASAP7_75t_R u_cell (
+    .A (divided),
+    .Y (clock_out)
+  );
+
   INVx1_ASAP7_75t_R u_test_inverter (
     .A (test_mode),
     .Y (test_mode_inverted)
   );
 
-  // Gate the output with test mode, so that the divided clock is low as soon
-  // as test mode is entered and the pin is a constant in the test modes. The
+  // The copy for the output pin, gated with test mode, so that the pin is low
+  // as soon as test mode is entered and a constant in the test modes. The
   // divider's own flop holds its level while test_clk is quiet, and the clock
   // goes on from that level when test mode is left.
-  AND2x4_ASAP7_75t_R u_cell (
-    .A (divided),
+  AND2x4_ASAP7_75t_R u_pin_gate (
+    .A (clock_out),
     .B (test_mode_inverted),
-    .Y (clock_out)
+    .Y (pin_out)
   );
 
 endmodule

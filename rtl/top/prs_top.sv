@@ -113,10 +113,9 @@ module prs_top (
     .clock     (core_clock),
     .reset_n   (core_reset_n),
     .test_mode (test_mode),
-    .clock_out (divided_clock)
+    .clock_out (divided_clock),
+    .pin_out   (axi_clk_out)
   );
-
-  assign axi_clk_out = divided_clock;
 
   prs_clock_mux u_axi_clock_mux (
     .clock_0   (divided_clock),
