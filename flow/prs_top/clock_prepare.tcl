@@ -14,3 +14,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
   puts "clock_prepare: [$inst getName]/clk off [$net getName]"
 }
+
+# Setup margin of the repair behind the tree, which clock_tree.tcl runs
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)

@@ -121,14 +121,28 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export HOLD_BUFFER_PERCENT = 50
 
+# Setup margin of the repairs behind the tree and on the global routes. The
+# global routes and the slew buffers on them cost the collector's paths
+# across the spine up to 105 ps against the placement's estimate, where the
+# repair behind the tree had left 5 ps, and the repair on the routes could
+# not win it back; after detailed routing 66 ps were still missing. The
+# margin is set in the stages' own hooks, since the floorplan's repair would
+# take it too and unbuffer the clock muxes' selects.
+export REPAIR_SETUP_MARGIN = 50
+
 # Global routing: the nets of least slack are routed first, on the layers of
 # least resistance, and hold repair is finished on the routes
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -critical_nets_percentage 30 -verbose
 export ENABLE_RESISTANCE_AWARE = 1
 
-# Detailed routing
+# Detailed routing, then setup and hold repair on the extracted routes, with
+# the nets of the changed cells routed again
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
+export ROUTE_REPAIR_SETUP_MARGIN = 15
+export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # Fill cells go in after detailed routing, so they are plain fillers,
 # because decap cells placed then can break spacing to the wires. Each
 # flavour needs its own fillers, and the platform adds decap cells of every

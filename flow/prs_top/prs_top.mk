@@ -22,7 +22,8 @@ TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/prs_top/keep_cells.tcl flow/prs_top/repor
   flow/common/output_buffers.tcl
 TOP_CTS_INPUTS := $(TOP_CONFIG) flow/prs_top/flow.sdc flow/prs_top/clock_prepare.tcl flow/prs_top/clock_tree.tcl \
   flow/prs_top/report_paths.tcl flow/common/clock_tree.tcl flow/common/timing_summary.tcl flow/common/wire_rc.tcl
-TOP_ROUTE_INPUTS := $(TOP_CONFIG) flow/prs_top/fastroute.tcl flow/prs_top/global_route.tcl \
+TOP_ROUTE_INPUTS := $(TOP_CONFIG) flow/prs_top/fastroute.tcl flow/prs_top/pre_global_route.tcl \
+  flow/prs_top/global_route.tcl flow/prs_top/route_repair.tcl flow/common/timing_summary.tcl \
   flow/prs_top/congestion_image.tcl
 TOP_FINAL_INPUTS := $(TOP_CONFIG) flow/prs_top/layer_rc.tcl flow/common/final_timing.tcl \
   flow/common/timing_summary.tcl
