@@ -60,6 +60,9 @@ def main():
     parser.add_argument("--extra", nargs="*", default=[], help="netlists and models of blocks")
     parser.add_argument("--phase", nargs="*", default=[], metavar="MUX=NS",
                         help="clock mux whose output net is forced to a delayed test clock in shift")
+    parser.add_argument("--memory", nargs="*", default=[], metavar="INSTANCE:ARRAY:DEPTH[:OUTPUT]",
+                        help="memory array, and the register of its held read data, that the bench sets "
+                        "alike before each capture")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--out", required=True, help="folder for the generated bench")
@@ -129,6 +132,21 @@ def main():
             out.write(f"\n  // {mux} at {delay} ns\n  logic phase_{index} = 1'b0;\n")
             out.write(f"  always @(test_clock) phase_{index} <= #{delay} test_clock;\n")
             out.write(f"  initial force u_design.{identifier(net)}= scan_en ? phase_{index} : test_clock;\n")
+        # No chain sets a memory's contents, and a capture may write them,
+        # so the bench loads the same contents before each capture.
+        out.write("\n  // memory contents before a capture, the same for every seed\n")
+        out.write("  task automatic preload_memories(input int unsigned seed);\n")
+        for item in arguments.memory:
+            instance, array, depth, *output = item.split(":")
+            if instance not in netlist.cells:
+                sys.exit(f"make_bench.py: no instance {instance} for --memory")
+            out.write(f"    for (int word = 0; word < {int(depth)}; word++)\n")
+            out.write(f"      u_design.{identifier(instance)}.{array}[word] = "
+                      f"{{8{{32'((word + 1) * 32'h9e3779b9 ^ seed)}}}};\n")
+            for register in output:
+                out.write(f"    u_design.{identifier(instance)}.{register} = "
+                          f"{{8{{32'(32'h85ebca6b ^ seed)}}}};\n")
+        out.write("  endtask\n")
         out.write("\nendmodule\n")
 
     # cell models, with the other thresholds mapped onto the RVT ones

@@ -61,5 +61,6 @@ scan-tile-negative: $(SCAN_TILE_MAP)
 scan-top: $(SCAN_TOP_MAP) $(SCAN_TILE_NETLIST)
 	python3 $(SCAN_DIR)/make_bench.py --netlist $(SCAN_TOP_NETLIST) --top prs_top --map $< \
 	  --clock test_clk --high rst_n s_axi_aresetn --phase $(SCAN_PHASES) \
-	  --extra $(SCAN_TILE_NETLIST) rtl/models/fakeram7_64x256.sv --out $(SCAN_WORK)/prs_top/bench
+	  --extra $(SCAN_TILE_NETLIST) rtl/models/fakeram7_64x256.sv --memory u_mask_table.u_sram:memory:64:rd_out \
+	  --out $(SCAN_WORK)/prs_top/bench
 	@$(call scan_simulate,$(SCAN_WORK)/prs_top/bench)

@@ -107,10 +107,14 @@ module scan_tb;
     foreach (load_data[cycle]) shift(load_data[cycle]);
     kept = history;
 
-    // capture pulse with two quiet periods around each scan_en change
+    // capture pulse with two quiet periods around each scan_en change. No
+    // chain sets a memory's contents or its held read data, which the shift
+    // clocks may have changed, so the bench sets them alike before each
+    // capture.
     idle(2);
     scan_en = 1'b0;
     idle(2);
+    dut.preload_memories(1);
     history.delete();
     checking = 1'b0;
     shift(scan_in);
