@@ -103,7 +103,12 @@ module scan_tb;
     int unknown = 0;
     logic [CHAINS-1:0] kept [$];
 
+    // Each edge shifts the scan_in set one period before it, so the first
+    // edge of the load would take the last bit of whatever ran before, which
+    // differs between runs and reaches the last flop of a chain of the
+    // longest length. Set the first bit of the load ahead of that edge.
     history.delete();
+    scan_in = load_data[0];
     foreach (load_data[cycle]) shift(load_data[cycle]);
     kept = history;
 
