@@ -246,3 +246,27 @@ $(CLOCK_WORK)/$(CLOCK_LEVEL)_%.rpt: FORCE
 	  CLOCK_SDC_FILES="constraints/prs_$(CLOCK_LEVEL).drivers.sdc constraints/prs_$(CLOCK_LEVEL).$(call run_mode,$*).sdc" \
 	  CLOCK_REPORT=$@ $(call timing_script,scripts/clock_report.tcl,$(CLOCK_WORK)/$(CLOCK_LEVEL)_$*.log) \
 	  || tail -3 $(CLOCK_WORK)/$(CLOCK_LEVEL)_$*.log
+
+# Hand-off views of both levels, and the whole sign-off from the committed
+# files: each level rebuilt to GDS and judged whole by the sign-off command
+# (the tile first, since the top reads its views), the top's shift-mode power
+# and drop, then the project's own checks. Every step runs; the target fails
+# at the end if any step failed.
+SIGNOFF_CORES ?= 8
+SIGNOFF_SHIFT_POWER := -D "power_run=test=shift +period_ns=5" -D power_mode=shift \
+  -D power_from=shift_start_ns -D power_to=shift_end_ns
+
+.PHONY: views signoff
+views: views-tile views-top
+
+signoff: views
+	@failed=""; \
+	for step in "signoff run signoff/prs_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/prs_tile" \
+	  "signoff run signoff/prs_tile.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-tile" \
+	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --out build/signoff/prs_top" \
+	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-top" \
+	  "$(MAKE) scan-tile scan-top" "$(MAKE) flat-timing" "$(MAKE) check-targets" \
+	  "$(MAKE) clock-report CLOCK_LEVEL=tile" "$(MAKE) clock-report CLOCK_LEVEL=top"; do \
+	  echo "signoff: $$step"; eval "$$step" || failed="$$failed; $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; echo "signoff: every step passed"
