@@ -82,7 +82,7 @@ export SPINE_MIDDLE_CELLS ?= u_mask_spine/*
 export COLLECTOR_STAGE_CELLS ?= u_collector_stage_%/*
 export COLLECTOR_REGISTER_CELLS ?= u_collector.*
 export INPUT_FRAMER_CELLS ?= u_input_stage.g_stream* u_input_stage.next_slot* u_input_stage.sync_seen*
-export INPUT_FRAMER_WIDTH ?= 60
+export INPUT_FRAMER_WIDTH ?= 51.5
 
 # Rows stop 3.24 um short of a macro's side, so the channels between tiles
 # (6.2 um) get no rows and hold wires only

@@ -9,12 +9,17 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # free they run through the reset bypasses and the flops' clear arcs.
 set_false_path -from [get_ports test_mode]
 
-# Leave scan_en and the scan outputs to the test modes, which time them at
-# 5 ns. Against the core clock they would take repair for paths that only
-# the tester uses. The scan inputs stay timed, because the functional
-# constraints give them a hold budget of 0 ps like every other input.
+# Leave scan_en out of the functional timing, where sign-off holds it at 0,
+# and time it against the test clock instead, as the capture constraints do:
+# 20% of the 5 ns period, with a hold budget of 0 ps from the mean arrival of
+# shift_clk0. Left out of repair, scan_en reached the collector's scan
+# enables 56 ps short of hold in capture at SS (flat-2). The scan inputs and outputs stay timed against the core
+# clock, because the functional constraints give them the test ports' budget
+# of 20% of the period, like the sign-off's functional mode: left out of
+# repair, the scan inputs missed hold by up to 113 ps (route-top-1), and the
+# last flop of a top chain at the west end reached its scan_out port under
+# the east column 192 ps late (flat-2).
 set_false_path -from [get_ports scan_en] -to [get_clocks {clk axi_clk}]
-set_false_path -from [get_clocks {clk axi_clk}] -to [get_ports scan_out*]
 
 # Cut the arcs from the clock muxes' selects to their outputs. The selects
 # hold still while a clock runs, and with the controls free their arrivals
@@ -38,3 +43,8 @@ set_clock_groups -physically_exclusive -group {clk axi_clk axi_clk_out} \
   -group {test_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 set_clock_groups -asynchronous -group {test_clk shift_clk0} -group shift_clk1 -group shift_clk2 \
   -group shift_clk3
+
+# scan_en against the test clock, as in capture
+set shift_reference [at_mean_arrival shift_clk0]
+set_input_delay {*}$shift_reference -max 1000 -add_delay [get_ports scan_en]
+set_input_delay {*}$shift_reference -min 0 -add_delay [get_ports scan_en]

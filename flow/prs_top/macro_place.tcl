@@ -70,6 +70,13 @@ proc keep_in_region {name box patterns} {
     lappend members {*}$found
   }
   lassign [lmap value $box {expr {round($value * $unit)}}] x0 y0 x1 y1
+  # Snap the box inwards to whole sites of the core rows, so that a cell at
+  # the box's edge lies wholly inside it, as the placement check wants
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_x [[$row getBBox] xMin]
+  set x0 [expr {$row_x + int(ceil(double($x0 - $row_x) / $site_width)) * $site_width}]
+  set x1 [expr {$row_x + int(floor(double($x1 - $row_x) / $site_width)) * $site_width}]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
@@ -94,7 +101,8 @@ foreach column {0 1 2 3} {
 }
 
 # Keep the header framing checks and the slot register at the west end of
-# the spine, next to the header pins. hdr_sync decides in the same cycle
+# the spine, next to the header pins, west of the first collector column:
+# regions must not overlap, or the placement check fails the cells they share. hdr_sync decides in the same cycle
 # whether each stream's start is in its slot, so its path must stay short;
 # the framed beats then have a whole cycle to reach the tiles.
 lassign [dict get $::prs_floorplan spine] spine_x0 spine_y0 spine_x1 spine_y1
