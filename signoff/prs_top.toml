@@ -5,6 +5,7 @@ design = "designs/prs_top.json"
 # Views of the hardened tile; an early run can point this at a placed tile's views
 [vars]
 tile_views = "build/flow/prs_tile/views"
+top_results = "build/flow/prs_top/results/asap7/prs_top/base"
 power_run = "test=workload"
 power_mode = "func"
 power_from = "traffic_start_ns"
@@ -20,9 +21,9 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 
 [files]
-synth = "build/flow/prs_top/results/asap7/prs_top/base/1_2_yosys.v"
-def = "build/flow/prs_top/results/asap7/prs_top/base/6_final.def"
-gds = "build/flow/prs_top/results/asap7/prs_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+def = "$top_results/6_final.def"
+gds = "$top_results/6_final.gds"
 
 # Modes
 [[mode]]
