@@ -195,6 +195,10 @@ CORNER_LIBS_fast := FAST_LIB_FILES
 corner_libs = $(call flow_value,$(TILE_CONFIG),$(TILE_WORK),$(CORNER_LIBS_$(1)))
 SRAM_LIB_FILE = $(call flow_value,$(TILE_CONFIG),$(TILE_WORK),PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
+# Flat-only constraints of a mode: the shift mode's cut at the tile pins,
+# made through the hierarchical pins
+FLAT_EXTRA_SDC_shift := scripts/flat_shift.sdc
+
 # mode and corner of a run name such as func_slow
 run_mode = $(firstword $(subst _, ,$(1)))
 run_corner = $(lastword $(subst _, ,$(1)))
@@ -214,7 +218,8 @@ $(FLAT_WORK)/%.rpt: FORCE
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_TILE_SPEF=$(TILE_VIEWS)/prs_tile_$(call run_corner,$*).spef \
 	  FLAT_LIBS="$(call corner_libs,$(call run_corner,$*)) $(SRAM_LIB_FILE)" \
-	  FLAT_SDC_FILES="constraints/prs_top.drivers.sdc constraints/prs_top.$(call run_mode,$*).sdc" \
+	  FLAT_SDC_FILES="constraints/prs_top.drivers.sdc constraints/prs_top.$(call run_mode,$*).sdc \
+	    $(FLAT_EXTRA_SDC_$(call run_mode,$*))" \
 	  FLAT_REPORT=$@ $(call timing_script,scripts/flat_timing.tcl,$(FLAT_WORK)/$*.log) || tail -3 $(FLAT_WORK)/$*.log
 
 # Clock reports of one level (CLOCK_LEVEL=tile or top) in every mode and
