@@ -47,7 +47,24 @@ included.
      - Return lockup latches borrow up to their full window; no path
        misses.
 
-Final layout (r3 with the repair round): detailed routing with 0
+   * - b (4468687)
+     - The phase generator's 36 delay cells kept (global placement had
+       removed them as buffers); ``scan_out`` and ``scan_en`` timed in the
+       flow as in sign-off's functional and capture modes (``flat-2``); the
+       framing-check region snapped to whole sites and ended west of the
+       first collector column (``signoff-top-2``, placement)
+     - 0.0 / -67.7 / -47.3 before the repair round, 0.0 after it
+     - +37.7 / +13.3
+     - No path misses; return lockup latches borrow up to their window.
+
+Layout b is the one signed off in ``signoff-top-3``. Its repair round
+resized 206 cells, added 83 hold buffers and routed 1,269 nets again; the
+design has 42,486 cells, 17.8% of them SLVT, 92,686 um2 of cells and macros
+(62% of the core), 0 routing violations, and a global route 499 tracks over
+the 95% of capacity on 474 gcell edges, each with free tracks left.
+OpenROAD's ``check_placement`` passes on its DEF.
+
+Layout r3 with the repair round: detailed routing with 0
 violations; 39,517 cells, 20.3% of them SLVT; 92,550 um2 of cells and macros,
 62% of the core. The global route ends with 1,223 gcell edges 1,388 tracks
 over the 95% of capacity that ``fastroute.tcl`` leaves to it, every one
