@@ -48,3 +48,22 @@ set_clock_groups -asynchronous -group {test_clk shift_clk0} -group shift_clk1 -g
 set shift_reference [at_mean_arrival shift_clk0]
 set_input_delay {*}$shift_reference -max 1000 -add_delay [get_ports scan_en]
 set_input_delay {*}$shift_reference -min 0 -add_delay [get_ports scan_en]
+
+# The reset pins as data against the test clock. In test mode they drive the
+# flops' synchronous resets through the synchronizers' bypass, and the test
+# modes time them with a hold budget of 0 ps from the mean arrival of
+# shift_clk0; the functional constraints drop their hold checks, so the flow
+# must take them back. Left out, s_axi_aresetn reached the AXI flops 29 ps
+# short of hold in capture at SS (flat-3).
+# Only the hold side is added: their setup stays bounded by the functional
+# constraints' maximum delay from the pin, which a clocked arrival would
+# start 1,000 ps late.
+unset_path_exceptions -hold -from [get_ports {rst_n s_axi_aresetn}]
+set_input_delay {*}$shift_reference -min 0 -add_delay [get_ports {rst_n s_axi_aresetn}]
+
+# The scan outputs against the test clock too, where the shift and capture
+# constraints give them a hold budget of 0 ps from the mean arrival of
+# shift_clk0; a tail flop reached scan_out[125] 2 ps short in shift at FF
+# (flat-3).
+set_output_delay {*}$shift_reference -max 1000 -add_delay [get_ports scan_out*]
+set_output_delay {*}$shift_reference -min 0 -add_delay [get_ports scan_out*]
