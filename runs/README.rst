@@ -72,3 +72,30 @@ and fix of each run that decided something.
      - 566 (global route)
      - 0
      - 93,195 (cells and macros)
+   * - ``route-top-2`` r2
+     - top
+     - detailed route, merged GDS
+     - -66.3
+     - -228
+     - +2.5 (FF)
+     - 929 (global route)
+     - 0
+     - not read
+   * - ``route-top-2`` r3
+     - top
+     - detailed route, repair round on the routes
+     - 0.0 (latch borrow)
+     - 0
+     - +10.5 (FF)
+     - 1,388 (global route)
+     - 0
+     - 92,550 (cells and macros)
+   * - ``route-top-2`` b
+     - top
+     - detailed route, repair round, merged GDS
+     - 0.0 (latch borrow)
+     - 0
+     - +13.3 (FF)
+     - 499 (global route)
+     - 0
+     - 92,686 (cells and macros)
