@@ -60,6 +60,19 @@ foreach {inst_name net_name} $::sram_clocks {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Give the clock divider's flop a buffer of its own. The tree builder hangs
+# it early, as the AXI tree behind it asks, but on the net of a leaf buffer
+# that also drives the next level's large buffer: its clock pin slewed 82 ps
+# at the typical corner against 60 (route-top-2 b, clock report).
+set divider_clock_pins [get_pins -quiet {u_clock_divider.divided*/CLK}]
+if {[llength $divider_clock_pins] != 1} {
+  error "clock_tree: [llength $divider_clock_pins] clock pins of the divider's flop, expected 1"
+}
+insert_buffer -buffer_cell $::env(DIVIDER_CLOCK_BUFFER) -load_pins $divider_clock_pins \
+  -buffer_name divider_clock_buffer -net_name divider_clock
+set_dont_touch [get_cells divider_clock_buffer*]
+puts "clock_tree: [get_full_name [get_cells divider_clock_buffer*]] drives the divider's clock pin"
+
 source [file dirname [info script]]/../common/clock_tree.tcl
 
 # Finish hold repair beyond the stock cap of 20% new buffers. The 5% derates

@@ -121,6 +121,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export HOLD_BUFFER_PERCENT = 50
 
+# Clock buffer of the divider's own clock pin, added behind the tree
+export DIVIDER_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
+
 # Setup margin of the repairs behind the tree and on the global routes. The
 # global routes and the slew buffers on them cost the collector's paths
 # across the spine up to 105 ps against the placement's estimate, where the
