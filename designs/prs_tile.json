@@ -51,6 +51,7 @@
       "rtl/top/prs_register_file.sv",
       "rtl/top/prs_stream_counters.sv",
       "rtl/top/prs_stream_framer.sv",
+      "rtl/top/prs_tile_scan.sv",
       "rtl/top/prs_top.sv",
       "tb/prs_tb.sv"
     ],
