@@ -57,7 +57,21 @@ included.
      - +37.7 / +13.3
      - No path misses; return lockup latches borrow up to their window.
 
-Layout b is the one signed off in ``signoff-top-3``. Its repair round
+   * - c (86f79dc)
+     - The reset pins' hold and the scan outputs timed against the test
+       clock in the flow (``flat-3``)
+     - 0.0 / not read / 0.0
+     - +34.1 / +12.6
+     - No path misses (``timing-top-c``: slack passes in every mode and
+       corner); the clock check fails on slew at TT.
+   * - d (f18de6d)
+     - A clock buffer of its own for the divider's flop
+     - 0.0 / not read / 0.0
+     - +34.8 / +11.7
+     - No path misses in the flow; 0 routing violations; check_placement
+       passes. The layout of ``signoff-top-4``.
+
+Layout b was judged in ``signoff-top-3``, layout d in ``signoff-top-4``. Its repair round
 resized 206 cells, added 83 hold buffers and routed 1,269 nets again; the
 design has 42,486 cells, 17.8% of them SLVT, 92,686 um2 of cells and macros
 (62% of the core), 0 routing violations, and a global route 499 tracks over
