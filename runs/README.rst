@@ -99,3 +99,48 @@ and fix of each run that decided something.
      - 499 (global route)
      - 0
      - 92,686 (cells and macros)
+   * - ``route-top-2`` d
+     - top
+     - detailed route, repair round, merged GDS
+     - 0.0 (latch borrow)
+     - 0
+     - +11.7 (FF)
+     - 1,592 (global route)
+     - 0
+     - not read
+   * - ``signoff-top-2``
+     - top
+     - sign-off, whole, stopped after LVS (layout r3)
+     - not reached
+     - not reached
+     - not reached
+     - not judged
+     - not reached
+     - not read
+   * - ``signoff-top-3``
+     - top
+     - sign-off, whole, stopped after LVS (layout b)
+     - not reached
+     - not reached
+     - not reached
+     - not judged
+     - not reached
+     - not read
+   * - ``timing-top-c``
+     - top
+     - sign-off, timing group (layout c)
+     - 0.0 (latch borrow)
+     - 0
+     - +4.3
+     - not judged
+     - not run
+     - not read
+   * - ``signoff-top-4``
+     - top
+     - sign-off, whole, stopped before the timing checks (layout d)
+     - not reached
+     - not reached
+     - not reached
+     - not judged
+     - not reached
+     - not read
