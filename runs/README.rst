@@ -144,3 +144,12 @@ and fix of each run that decided something.
      - not judged
      - not reached
      - not read
+   * - ``signoff-tile-4``
+     - tile
+     - sign-off, whole: PASS (current testbench)
+     - +27.1
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 10,798 (die)

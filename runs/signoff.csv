@@ -14,7 +14,7 @@ prs_tile,excepted_endpoints,0
 prs_tile,exceptions,6
 prs_tile,hold_slack_ns,0.007739
 prs_tile,period_ns,1
-prs_tile,power_mw,7.17952
+prs_tile,power_mw,7.17955
 prs_tile,setup_slack_ns,0.027081
 prs_tile,synth_cells,27070
 prs_tile,timed_endpoints,42453
