@@ -10,15 +10,17 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -from [get_ports test_mode]
 
 # Leave scan_en out of the functional timing, where sign-off holds it at 0,
-# and time it against the test clock instead, as the capture constraints do:
-# 20% of the 5 ns period, with a hold budget of 0 ps from the mean arrival of
-# shift_clk0. Left out of repair, scan_en reached the collector's scan
-# enables 56 ps short of hold in capture at SS (flat-2). The scan inputs and outputs stay timed against the core
-# clock, because the functional constraints give them the test ports' budget
-# of 20% of the period, like the sign-off's functional mode: left out of
-# repair, the scan inputs missed hold by up to 113 ps (route-top-1), and the
-# last flop of a top chain at the west end reached its scan_out port under
-# the east column 192 ps late (flat-2).
+# and time it against the test clock instead (below), as the capture
+# constraints do: 20% of the 5 ns period, with a hold budget of 0 ps from the
+# mean arrival of shift_clk0. Left out of repair, scan_en reached the
+# collector's scan enables 56 ps short of hold in capture at SS (flat-2).
+#
+# The scan inputs and outputs stay timed against the core clock, because the
+# functional constraints give them the test ports' budget of 20% of the
+# period, like the sign-off's functional mode: left out of repair, the scan
+# inputs missed hold by up to 113 ps (route-top-1), and the last flop of a
+# top chain at the west end reached its scan_out port under the east column
+# 192 ps late (flat-2).
 set_false_path -from [get_ports scan_en] -to [get_clocks {clk axi_clk}]
 
 # Cut the arcs from the clock muxes' selects to their outputs. The selects

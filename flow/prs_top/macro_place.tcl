@@ -102,9 +102,10 @@ foreach column {0 1 2 3} {
 
 # Keep the header framing checks and the slot register at the west end of
 # the spine, next to the header pins, west of the first collector column:
-# regions must not overlap, or the placement check fails the cells they share. hdr_sync decides in the same cycle
-# whether each stream's start is in its slot, so its path must stay short;
-# the framed beats then have a whole cycle to reach the tiles.
+# regions must not overlap, or the placement check fails the cells they
+# share. hdr_sync decides in the same cycle whether each stream's start is in
+# its slot, so its path must stay short; the framed beats then have a whole
+# cycle to reach the tiles.
 lassign [dict get $::prs_floorplan spine] spine_x0 spine_y0 spine_x1 spine_y1
 keep_in_region input_framers [list $spine_x0 $spine_y0 [expr {$spine_x0 + $::env(INPUT_FRAMER_WIDTH)}] $spine_y1] \
   $::env(INPUT_FRAMER_CELLS)
