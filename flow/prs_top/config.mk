@@ -124,6 +124,10 @@ export HOLD_BUFFER_PERCENT = 50
 # Clock buffer of the divider's own clock pin, added behind the tree
 export DIVIDER_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
 
+# Clock buffer of the SRAM's own clock pin, beside the SRAM. A BUFx4 slewed
+# the SRAM's large clock pin to 50.8 ps at the typical corner (layout e).
+export SRAM_CLOCK_BUFFER = BUFx10_ASAP7_75t_R
+
 # Setup margin of the repairs behind the tree and on the global routes. The
 # global routes and the slew buffers on them cost the collector's paths
 # across the spine up to 105 ps against the placement's estimate, where the
