@@ -149,6 +149,7 @@ export ENABLE_RESISTANCE_AWARE = 1
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 15
 export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTE_REPAIR_ROUNDS = 3
 
 # Fill cells go in after detailed routing, so they are plain fillers,
 # because decap cells placed then can break spacing to the wires. Each

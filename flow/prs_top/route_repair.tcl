@@ -41,8 +41,26 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+# Hold buffers can drive long wires: on layout f of route-top-3, 965 of them
+# left 16 pins over the 320 ps slew limit (the scan heads of tile 0, fed by a
+# delay cell 72 um away) and a reset path 1.1 ps short of setup. So each
+# round repairs setup, then hold, then slew and load, and a round follows
+# while any of the three is still missed, up to ROUTE_REPAIR_ROUNDS. Setup
+# counts as met from -0.1 ps, since a return lockup latch that borrows its
+# whole window reads a hair under zero.
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
+  repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+  repair_design -verbose
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  puts [format "route_repair.tcl: round %d: setup %.1f ps, hold %.1f ps, %d slew violations" \
+    $round $setup $hold $slews]
+  if {$setup >= -0.1 && $hold >= 0 && $slews == 0} {
+    break
+  }
+}
 detailed_placement
 check_placement -verbose
 
