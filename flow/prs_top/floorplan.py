@@ -49,7 +49,7 @@ def box(x0, y0, x1, y1):
     return [round(x0, 4), round(y0, 4), round(x1, 4), round(y1, 4)]
 
 
-def plan(tile, sram, vector_span, spine_height, channel, margin, sram_strip, middle_width, band_margin):
+def plan(tile, sram, vector_span, spine_height, channel, margin, sram_strip, sram_east, middle_width, band_margin):
     tile_width, tile_height = tile
     sram_width, sram_height = sram
 
@@ -68,17 +68,23 @@ def plan(tile, sram, vector_span, spine_height, channel, margin, sram_strip, mid
     north_y = spine_y1
     core_y1 = round(north_y + tile_height, 4)
 
-    # Put the SRAM in the spine at the east core edge, in R0, with a strip for
-    # its pins and hold buffers to the west. Its M4 pins can only be reached
-    # along M4's own direction, and its y grid puts them on M4 tracks. It sits
-    # on the spine's south edge, next to the register file in the south part
-    # of the east column.
+    # Put the SRAM in the east column, in R0, in the middle of the spine, with
+    # strips for its pins and hold buffers to the west and for cells to the
+    # east. Its M4 pins can only be reached along M4's own direction, and its y
+    # grid puts them on M4 tracks. The middle of the spine is a VDD bump row,
+    # and the east strip brings the SRAM under the M9 straps of the die's
+    # east-most VDD bump column: the SRAM draws a quarter of the top's power,
+    # and flush with the east edge on the spine's south edge its supply
+    # dropped 1.904% against 1.8% (signoff-top-4).
     east_x0 = round(core_x0 + 4 * column_pitch, 4)
-    sram_x = up(east_x0 + sram_strip, SITE_WIDTH)
-    sram_y = up(spine_y0, M4_PITCH)
+    east_strip = up(sram_east, SITE_WIDTH)
+    sram_x = up(east_x0 + sram_strip - east_strip, SITE_WIDTH)
+    sram_y = up((spine_y0 + spine_y1 - sram_height) / 2, M4_PITCH)
+    if sram_x < east_x0 + 3.0:
+        sys.exit(f"floorplan: SRAM strips {sram_strip} and {sram_east} um leave no pin strip")
     if sram_y + sram_height > spine_y1:
         sys.exit(f"floorplan: SRAM height {sram_height} um is over the spine's {spine_y1 - spine_y0:.3f} um")
-    core_x1 = round(sram_x + up(sram_width, SITE_WIDTH), 4)
+    core_x1 = round(sram_x + up(sram_width, SITE_WIDTH) + east_strip, 4)
 
     # Keep the spine's own register stages in a band along the middle of the
     # spine, clear of the rows in front of the tiles' pins
@@ -184,7 +190,8 @@ def main():
     parser.add_argument("--spine", type=float, default=80.0, help="spine height, um")
     parser.add_argument("--channel", type=float, default=6.0, help="least channel between tiles, um")
     parser.add_argument("--margin", type=float, default=5.0, help="die edge to core, um")
-    parser.add_argument("--sram-strip", type=float, default=13.5, help="strip west of the SRAM's pins, um")
+    parser.add_argument("--sram-strip", type=float, default=13.5, help="strips beside the SRAM together, um")
+    parser.add_argument("--sram-east", type=float, default=6.3, help="strip east of the SRAM, um")
     parser.add_argument("--middle-width", type=float, default=20.0, help="width of the spine registers' region, um")
     parser.add_argument("--band-margin", type=float, default=20.0, help="register band to each tile row, um")
     parser.add_argument("--out", required=True, type=Path)
@@ -194,7 +201,7 @@ def main():
     sram = lef_size(args.sram_lef, "fakeram7_64x256")
     vector_span = lef_pin_span(args.tile_lef, "prs_tile", "vec_")
     floorplan = plan(tile, sram, vector_span, args.spine, args.channel, args.margin, args.sram_strip,
-                     args.middle_width, args.band_margin)
+                     args.sram_east, args.middle_width, args.band_margin)
     columns, rows, placed = bumps.bumps(floorplan["die"][2], floorplan["die"][3])
 
     args.out.mkdir(parents=True, exist_ok=True)

@@ -48,6 +48,19 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells prs_tile -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# Join the SRAM's M4 supply pins to the M5 straps above it
+# Over the SRAM, a mesh of its own from its M4 supply pins up to M8 straps
+# that cross the M9 straps of both rails' bumps over it. The SRAM draws a
+# quarter of the top's power in under 1% of its area, and the drop analysis
+# feeds its current in at its pins' middles. The M8 straps over it carry VDD
+# and VSS in turn, in place of the core's, so that each rail reaches the M9
+# straps of its own bumps; the dense M5 and M6 spread its current onto them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 1.6 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

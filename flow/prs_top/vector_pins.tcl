@@ -54,10 +54,11 @@ proc free_tracks {layer_name y0 y1 step} {
 }
 
 # Give the vector every second M6 track over the whole spine, because the
-# SRAM blocks M1 to M4 only, and every M4 track in the part of the spine
-# above the SRAM
+# SRAM blocks M1 to M4 only, and every M4 track in the parts of the spine
+# above and below the SRAM
 set slots [concat [free_tracks M6 $spine_y0 $spine_y1 2] \
-  [free_tracks M4 [expr {$sram_y + $sram_height + 1.0}] [expr {$spine_y1 - 0.5}] 1]]
+  [free_tracks M4 [expr {$sram_y + $sram_height + 1.0}] [expr {$spine_y1 - 0.5}] 1] \
+  [free_tracks M4 [expr {$spine_y0 + 0.5}] [expr {$sram_y - 1.0}] 1]]
 set slots [lsort -integer -index 0 $slots]
 
 set names {vec_valid}
