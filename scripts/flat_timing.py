@@ -5,12 +5,14 @@ import argparse
 import pathlib
 import sys
 
-SECTIONS = ("design", "parasitics", "setup", "hold", "crossings", "result")
+SECTIONS = ("design", "parasitics", "setup", "hold", "registers", "crossings", "result")
 COLUMNS = (
     ("setup_wns", "setup WNS"),
     ("setup_tns", "setup TNS"),
     ("hold_wns", "hold WNS"),
     ("hold_tns", "hold TNS"),
+    ("registers_setup_worst", "reg setup"),
+    ("registers_hold_worst", "reg hold"),
     ("crossing_setup_into_worst", "into tiles"),
     ("crossing_setup_out_of_worst", "out of tiles"),
     ("crossing_hold_into_worst", "hold into"),

@@ -156,6 +156,33 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -format full_clock_expanded -digits 1 >> $report_file
 }
 
+# Time the paths that start and end at registers, ports left out. The port
+# budgets of the mode constraints count from the mean clock arrival, and in
+# the flat session that mean takes in the tiles' registers, so the port
+# paths read here against another reference than in the hierarchical run.
+section registers
+set register_starts [all_registers -clock_pins]
+set register_ends [all_registers -data_pins]
+foreach {check side} {setup max hold min} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -from $register_starts -to $register_ends \
+      -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_path $path
+    }
+  }
+  if {$worst eq ""} {
+    fail "no $check path between registers"
+    figure registers_${check}_worst none
+    continue
+  }
+  say [format "%s between registers: worst %.1f ps, %s -> %s" $check $worst \
+    [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
+  figure registers_${check}_worst [format %.1f $worst]
+}
+
 # Time the paths that cross a tile's edge. Hierarchical pins of the tile
 # instances mark the crossing.
 set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
@@ -204,7 +231,7 @@ flush $report
 set channel [open $report_file]
 set text [read $channel]
 close $channel
-foreach name {design parasitics setup hold crossings} {
+foreach name {design parasitics setup hold registers crossings} {
   if {![regexp -line "^== $name\$" $text]} {
     fail "section $name missing from the report"
   }
