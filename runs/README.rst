@@ -108,6 +108,15 @@ and fix of each run that decided something.
      - 1,592 (global route)
      - 0
      - not read
+   * - ``route-top-3`` h
+     - top
+     - detailed route, repair rounds, merged GDS
+     - -1.1 (a reset path that only the flow times)
+     - -1.1
+     - +10.1 (FF)
+     - 1,376 (global route)
+     - 0
+     - 92,818 (cells and macros)
    * - ``signoff-top-2``
      - top
      - sign-off, whole, stopped after LVS (layout r3)
