@@ -112,6 +112,10 @@ Runs
        +25.8 / +10.1, 0 slew violations, 0 routing violations. No register
        or macro clock pin over 45 ps at TT in the functional, shift or
        capture mode. 92,818 um2 of cells and macros (62% of the core); the
-       die and the bumps are unchanged.
+       die and the bumps are unchanged. 41,037 cells, 8,432 of them SLVT
+       (20.5%); with the tile's routed netlist (8,121 of 34,201 SLVT) eight
+       times, the whole design is 23.3% SLVT against 28%. The global route
+       ends 1,376 tracks over the 95% of capacity on 1,283 gcell edges, each
+       with free tracks left.
 
 Layout h is the layout of ``signoff-top-5``.
