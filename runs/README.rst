@@ -153,9 +153,20 @@ and fix of each run that decided something.
      - not judged
      - not reached
      - not read
+   * - ``signoff-top-5``
+     - top
+     - sign-off, whole (layout h): every check reached; ir and clocks
+       failed only on stale pending rows
+     - 0.0 (latch borrow)
+     - 0
+     - +3.1 (FF)
+     - not judged
+     - 0
+     - 157,955 (die)
    * - ``signoff-tile-4``
      - tile
-     - sign-off, whole: PASS (current testbench)
+     - sign-off, whole: PASS (its function checks passed again on the
+       current testbench in ``function-5``)
      - +27.1
      - 0
      - +7.7 (FF)
