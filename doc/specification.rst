@@ -344,13 +344,15 @@ starts at 80 um and is then set from the congestion map. The mask return
 and the vector are routed on M4 and M6, and the headers for columns 1 and 2
 on M2.
 
-An east column beside the tile rows holds the SRAM at spine height, placed
-R0 so that its pin edge (all 521 pins, on M4) faces west along the spine,
-with its hold buffers in the spine rows. The SRAM cannot be turned, because
+An east column beside the tile rows holds the SRAM in the middle of the
+spine, placed R0 so that its pin edge (all 521 pins, on M4) faces west along
+the spine, with its hold buffers in the spine rows and a strip of 6.3 um east
+of it, so that it lies under the M9 straps of the east-most VDD bump column
+(the middle of the spine is a VDD bump row). The SRAM cannot be turned, because
 its pins are on M4, which is routed only in its own direction on this kit,
 and a turned SRAM leaves the router no access to them. It blocks M1 to M4
 only, so the vector wires reach the ``vec_*`` pins at spine height on the
-east edge over it. The AXI register file, divider, phase generator and reset
+east edge over it, on M6 and on the M4 tracks above and below it. The AXI register file, divider, phase generator and reset
 logic lie in the south part, next to the south-edge pins. Headers enter on
 the west edge, and control and test pins are on the south edge. The top's
 signals route up to M7 and may cross the tiles on M7.
@@ -363,7 +365,10 @@ M7 straps down to the tiles' M6 pins, and M8 and M9 straps under bumps at a
 50 um pitch for each rail, with VDD and VSS offset by 25 um in both
 directions. Each bump feeds the M9 straps at several points across its pad.
 The top's M8 and M9 carry only supply, so its grid can be widened more
-freely than the tile's.
+freely than the tile's. The SRAM, a quarter of the top's power in under 1%
+of its area, has a mesh of its own from its M4 supply pins through dense
+M5, M6 and M7 straps to M8 straps that carry VDD and VSS in turn and meet
+the M9 straps of both rails' bumps over it.
 
 The limit of 3% static drop at 1.25 times the power equals 2.4% at the power
 that the workload gives. Because the drops of the two levels add, the limit
