@@ -5,7 +5,7 @@ import argparse
 import pathlib
 import sys
 
-SECTIONS = ("design", "parasitics", "setup", "hold", "registers", "crossings", "result")
+SECTIONS = ("design", "reference", "parasitics", "setup", "hold", "registers", "crossings", "result")
 COLUMNS = (
     ("setup_wns", "setup WNS"),
     ("setup_tns", "setup TNS"),

@@ -46,6 +46,52 @@ foreach name $tile_names {
 figure tiles [llength $tiles]
 figure cells [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
 
+# Narrow the SDC helper's clock sinks to the registers outside the tiles.
+# The helper keeps them in ::clock_arrival::sinks (as {corner {pin time}})
+# in this tool; its full form keeps them in ::clock_arrival::latencies (as
+# {clock {pin {corner time}}}). Either is wrapped; neither stops the run.
+proc outside_tiles {pin} {
+  set name [get_full_name $pin]
+  foreach tile $::tile_names {
+    if {[string match $tile/* $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc narrow_sinks {} {
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    rename ::clock_arrival::sinks ::clock_arrival::sinks_with_tiles
+    proc ::clock_arrival::sinks {clock} {
+      set found {}
+      dict for {corner pins} [::clock_arrival::sinks_with_tiles $clock] {
+        dict for {pin time} $pins {
+          if {[outside_tiles $pin]} {
+            dict set found $corner $pin $time
+          }
+        }
+      }
+      return $found
+    }
+  } elseif {[info commands ::clock_arrival::latencies] ne ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_with_tiles
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::latencies_with_tiles $skip] {
+        dict for {pin corners} $pins {
+          if {[outside_tiles $pin]} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+  } else {
+    puts "flat timing: the SDC helper has neither ::clock_arrival::sinks nor ::clock_arrival::latencies"
+    exit 1
+  }
+}
+
 # Read the top's SPEF and one copy of the tile's under each instance. A
 # net that crosses a tile's edge is joined from both files.
 proc read_parasitics {} {
@@ -58,12 +104,56 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# read the constraints against the built trees
+# Read the constraints against the built trees. The port budgets of the
+# mode constraints count from the mean clock arrival at the registers, which
+# the sign-off command's SDC helper measures. In the sign-off of the top the
+# tiles are macros and stay out of that mean; here their registers are
+# leaves, and would pull the reference early by about the tile's own
+# insertion delay. So the helper is loaded once, its list of sinks is
+# narrowed to the registers outside the tiles, and each constraint file is
+# read from a copy without the line that would load the helper again. A
+# helper without the sink list the script narrows stops the run.
 set ::clock_tree_built 1
+set sdc_copies [file rootname $report_file]_sdc
+file mkdir $sdc_copies
+set helper ""
 foreach sdc $::env(FLAT_SDC_FILES) {
-  read_sdc $sdc
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set kept {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+(\S*/sdc\.tcl)\s*$} $line -> found]} {
+      if {$helper eq ""} {
+        set helper $found
+        source $helper
+        narrow_sinks
+      } elseif {$found ne $helper} {
+        fail "$sdc loads $found, another helper than $helper"
+      }
+      lappend kept "# $line (loaded once by the flat timing script)"
+    } else {
+      lappend kept $line
+    }
+  }
+  set copy [file join $sdc_copies [file tail $sdc]]
+  set channel [open $copy w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+  read_sdc $copy
 }
 set_propagated_clock [all_clocks]
+
+# the port budgets' reference: the mean arrival at the top's own registers
+section reference
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {$name in {clk shift_clk0}} {
+    set mean [mean_clock_arrival $name]
+    say [format "mean arrival of %s at the registers outside the tiles: %.1f ps" $name $mean]
+    figure reference_$name [format %.1f $mean]
+  }
+}
 
 # Read the parasitics once more, because a load set after they were read is
 # timed without them until then.
@@ -156,10 +246,8 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -format full_clock_expanded -digits 1 >> $report_file
 }
 
-# Time the paths that start and end at registers, ports left out. The port
-# budgets of the mode constraints count from the mean clock arrival, and in
-# the flat session that mean takes in the tiles' registers, so the port
-# paths read here against another reference than in the hierarchical run.
+# Time the paths that start and end at registers, ports left out, which no
+# port budget touches.
 section registers
 set register_starts [all_registers -clock_pins]
 set register_ends [all_registers -data_pins]
@@ -231,7 +319,7 @@ flush $report
 set channel [open $report_file]
 set text [read $channel]
 close $channel
-foreach name {design parasitics setup hold registers crossings} {
+foreach name {design reference parasitics setup hold registers crossings} {
   if {![regexp -line "^== $name\$" $text]} {
     fail "section $name missing from the report"
   }
