@@ -270,7 +270,7 @@ signoff: views
 	  "signoff run signoff/prs_tile.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-tile" \
 	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --out build/signoff/prs_top" \
 	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-top" \
-	  "$(MAKE) scan-tile scan-top" "$(MAKE) flat-timing" "$(MAKE) check-targets" \
+	  "$(MAKE) scan-tile scan-top scan-routed" "$(MAKE) flat-timing" "$(MAKE) check-targets" \
 	  "$(MAKE) clock-report CLOCK_LEVEL=tile" "$(MAKE) clock-report CLOCK_LEVEL=top"; do \
 	  echo "signoff: $$step"; eval "$$step" || failed="$$failed; $$step"; \
 	done; \

@@ -11,12 +11,13 @@ SCAN_TILE_NETLIST := $(SCAN_WORK)/prs_tile/prs_tile.v
 SCAN_TOP_NETLIST := $(SCAN_WORK)/prs_top/prs_top.v
 SCAN_TILE_MAP := doc/chain_map_prs_tile.tsv
 SCAN_TOP_MAP := doc/chain_map_prs_top.tsv
+SCAN_STAGE := placement
 
 # Column clocks run late by one delay section a phase in shift, as at the
 # slow corner, so that the lockup latches matter in simulation.
 SCAN_PHASES := u_column_clock_mux_1=1.25 u_column_clock_mux_2=2.5 u_column_clock_mux_3=3.75
 
-.PHONY: scan-tile scan-top scan-tile-negative
+.PHONY: scan-tile scan-top scan-tile-negative scan-routed
 
 # netlist and DEF of a placed database: $(1) database, $(2) netlist
 scan_netlist = mkdir -p $(dir $(2)) && SCAN_ODB=$(1) SCAN_NETLIST=$(2) SCAN_DEF=$(2:.v=.def) \
@@ -34,11 +35,11 @@ $(SCAN_TOP_NETLIST): $(SCAN_TOP_ODB)
 	@$(call scan_netlist,$<,$@)
 
 $(SCAN_TILE_MAP): $(SCAN_TILE_NETLIST) scripts/chain_map.py
-	python3 scripts/chain_map.py --netlist $< --out $@ --source-name "prs_tile after placement"
+	python3 scripts/chain_map.py --netlist $< --out $@ --source-name "prs_tile after $(SCAN_STAGE)"
 
 $(SCAN_TOP_MAP): $(SCAN_TOP_NETLIST) $(SCAN_TILE_MAP) scripts/chain_map.py
 	python3 scripts/chain_map.py --netlist $< --block prs_tile=$(SCAN_TILE_MAP) --out $@ \
-	  --source-name "prs_top after placement"
+	  --source-name "prs_top after $(SCAN_STAGE)"
 
 # tile alone, on its own clock
 scan-tile: $(SCAN_TILE_MAP)
@@ -64,3 +65,21 @@ scan-top: $(SCAN_TOP_MAP) $(SCAN_TILE_NETLIST)
 	  --extra $(SCAN_TILE_NETLIST) rtl/models/fakeram7_64x256.sv --memory u_mask_table.u_sram:memory:64:rd_out \
 	  --out $(SCAN_WORK)/prs_top/bench
 	@$(call scan_simulate,$(SCAN_WORK)/prs_top/bench)
+
+# The same shift simulations on the routed databases of both levels. The
+# chain maps are traced again from the routed netlists into the build
+# folder, and must list the same chains as the committed maps, which were
+# traced after placement.
+SCAN_ROUTED_WORK := $(CURDIR)/build/scan-routed
+scan-routed:
+	$(MAKE) scan-tile scan-top SCAN_STAGE=routing SCAN_WORK=$(SCAN_ROUTED_WORK) \
+	  SCAN_TILE_ODB=$(TILE_RESULTS)/6_final.odb SCAN_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	  SCAN_TILE_MAP=$(SCAN_ROUTED_WORK)/chain_map_prs_tile.tsv SCAN_TOP_MAP=$(SCAN_ROUTED_WORK)/chain_map_prs_top.tsv
+	@for level in prs_tile prs_top; do \
+	  grep -v '^#' doc/chain_map_$$level.tsv >$(SCAN_ROUTED_WORK)/$$level.placed.tsv; \
+	  grep -v '^#' $(SCAN_ROUTED_WORK)/chain_map_$$level.tsv >$(SCAN_ROUTED_WORK)/$$level.routed.tsv; \
+	  if ! cmp -s $(SCAN_ROUTED_WORK)/$$level.placed.tsv $(SCAN_ROUTED_WORK)/$$level.routed.tsv; then \
+	    echo "scan-routed: the routed $$level chains differ from doc/chain_map_$$level.tsv"; \
+	    diff $(SCAN_ROUTED_WORK)/$$level.placed.tsv $(SCAN_ROUTED_WORK)/$$level.routed.tsv | head -5; exit 1; fi; \
+	  echo "scan-routed: the routed $$level chains match doc/chain_map_$$level.tsv"; \
+	done
