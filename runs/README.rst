@@ -173,3 +173,12 @@ and fix of each run that decided something.
      - 0
      - 0
      - 10,798 (die)
+   * - ``signoff-tile-5``
+     - tile
+     - sign-off, whole, on the tile rebuilt from the committed files: PASS
+     - +27.1
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 10,798 (die)
