@@ -220,7 +220,7 @@ $(FLAT_WORK)/%.rpt: FORCE
 	  FLAT_LIBS="$(call corner_libs,$(call run_corner,$*)) $(SRAM_LIB_FILE)" \
 	  FLAT_SDC_FILES="constraints/prs_top.drivers.sdc constraints/prs_top.$(call run_mode,$*).sdc \
 	    $(FLAT_EXTRA_SDC_$(call run_mode,$*))" \
-	  FLAT_REPORT=$@ $(call timing_script,scripts/flat_timing.tcl,$(FLAT_WORK)/$*.log) || tail -3 $(FLAT_WORK)/$*.log
+	  FLAT_REPORT=$@ $(call flat_timing_script,scripts/flat_timing.tcl,$(FLAT_WORK)/$*.log) || tail -3 $(FLAT_WORK)/$*.log
 
 # Clock reports of one level (CLOCK_LEVEL=tile or top) in every mode and
 # corner; the clock slew limit is judged at the typical corner.
@@ -270,7 +270,7 @@ signoff: views
 	  "signoff run signoff/prs_tile.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-tile" \
 	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --out build/signoff/prs_top" \
 	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-top" \
-	  "$(MAKE) scan-tile scan-top scan-routed" "$(MAKE) flat-timing" "$(MAKE) check-targets" \
+	  "$(MAKE) scan-tile scan-top scan-routed" "$(MAKE) -j $(words $(FLAT_RUNS)) flat-timing" "$(MAKE) check-targets" \
 	  "$(MAKE) clock-report CLOCK_LEVEL=tile" "$(MAKE) clock-report CLOCK_LEVEL=top"; do \
 	  echo "signoff: $$step"; eval "$$step" || failed="$$failed; $$step"; \
 	done; \

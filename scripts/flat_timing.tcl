@@ -246,31 +246,6 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -format full_clock_expanded -digits 1 >> $report_file
 }
 
-# Time the paths that start and end at registers, ports left out, which no
-# port budget touches.
-section registers
-set register_starts [all_registers -clock_pins]
-set register_ends [all_registers -data_pins]
-foreach {check side} {setup max hold min} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $side -from $register_starts -to $register_ends \
-      -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      set worst_path $path
-    }
-  }
-  if {$worst eq ""} {
-    fail "no $check path between registers"
-    figure registers_${check}_worst none
-    continue
-  }
-  say [format "%s between registers: worst %.1f ps, %s -> %s" $check $worst \
-    [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
-  figure registers_${check}_worst [format %.1f $worst]
-}
-
 # Time the paths that cross a tile's edge. Hierarchical pins of the tile
 # instances mark the crossing.
 set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
@@ -312,6 +287,42 @@ foreach {check side} {setup max hold min} {
       figure crossing_${key}_worst none
     }
   }
+}
+
+# Time the paths that start and end at registers, which no port budget
+# touches. The paths from the inputs and to the outputs are cut, so that
+# what stays timed starts and ends at registers; this comes last, since it
+# changes the constraints. (A search from every register's clock pin takes
+# hours in OpenSTA; the cut takes seconds.)
+section registers
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_path $path
+    }
+  }
+  if {$worst eq ""} {
+    fail "no $check path between registers"
+    figure registers_${check}_worst none
+    continue
+  }
+  set start [get_property $worst_path startpoint]
+  set end [get_property $worst_path endpoint]
+  # a port's name holds no hierarchy separator, a register pin's does
+  foreach point [list $start $end] {
+    if {[string first / [get_full_name $point]] < 0} {
+      fail "the worst $check path between registers has the port [get_full_name $point] at one end"
+    }
+  }
+  say [format "%s between registers: worst %.1f ps, %s -> %s" $check $worst \
+    [get_full_name $start] [get_full_name $end]]
+  figure registers_${check}_worst [format %.1f $worst]
 }
 
 # Check that every section was written, then give the result
