@@ -292,8 +292,8 @@ foreach {check side} {setup max hold min} {
 # Time the paths that start and end at registers, which no port budget
 # touches. The paths from the inputs and to the outputs are cut, so that
 # what stays timed starts and ends at registers; this comes last, since it
-# changes the constraints. (A search from every register's clock pin takes
-# hours in OpenSTA; the cut takes seconds.)
+# changes the constraints. (OpenSTA's search from every register's clock pin
+# did not end in 25 minutes on the top alone; the cut takes seconds.)
 section registers
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
