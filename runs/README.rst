@@ -182,3 +182,12 @@ and fix of each run that decided something.
      - 0
      - 0
      - 10,798 (die)
+   * - ``signoff-top-6``
+     - top
+     - sign-off, whole (layout h, rebuilt from the committed files): PASS
+     - 0.0 (latch borrow)
+     - 0
+     - +3.1 (FF)
+     - not judged
+     - 0
+     - 157,955 (die)
