@@ -46,19 +46,22 @@ foreach name $tile_names {
 figure tiles [llength $tiles]
 figure cells [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
 
-# Narrow the SDC helper's clock sinks to the registers outside the tiles.
-# The helper keeps them in ::clock_arrival::sinks (as {corner {pin time}})
-# in this tool; its full form keeps them in ::clock_arrival::latencies (as
-# {clock {pin {corner time}}}). Either is wrapped; neither stops the run.
-proc outside_tiles {pin} {
+# the tile instance that holds a pin, or top
+proc level {pin} {
   set name [get_full_name $pin]
   foreach tile $::tile_names {
     if {[string match $tile/* $name]} {
-      return 0
+      return $tile
     }
   }
-  return 1
+  return top
 }
+
+# Narrow the SDC helper's clock sinks to the registers outside the tiles.
+# The helper keeps them in ::clock_arrival::sinks (as {corner {pin time}})
+# in laypnr; its full form in OpenSTA keeps them in
+# ::clock_arrival::latencies (as {clock {pin {corner time}}}). Whichever is
+# defined is wrapped; a helper with neither stops the run.
 proc narrow_sinks {} {
   if {[info commands ::clock_arrival::sinks] ne ""} {
     rename ::clock_arrival::sinks ::clock_arrival::sinks_with_tiles
@@ -66,7 +69,7 @@ proc narrow_sinks {} {
       set found {}
       dict for {corner pins} [::clock_arrival::sinks_with_tiles $clock] {
         dict for {pin time} $pins {
-          if {[outside_tiles $pin]} {
+          if {[level $pin] eq "top"} {
             dict set found $corner $pin $time
           }
         }
@@ -79,7 +82,7 @@ proc narrow_sinks {} {
       set found {}
       dict for {clock pins} [::clock_arrival::latencies_with_tiles $skip] {
         dict for {pin corners} $pins {
-          if {[outside_tiles $pin]} {
+          if {[level $pin] eq "top"} {
             dict set found $clock $pin $corners
           }
         }
@@ -250,15 +253,6 @@ foreach {check side} {setup max hold min} {
 # instances mark the crossing.
 set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
 set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
-proc level {pin} {
-  set name [get_full_name $pin]
-  foreach tile $::tile_names {
-    if {[string match $tile/* $name]} {
-      return $tile
-    }
-  }
-  return top
-}
 
 section crossings
 say "tile pins: [llength $tile_inputs] inputs, [llength $tile_outputs] outputs"
