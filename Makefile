@@ -181,6 +181,9 @@ FLAT_WORK := $(CURDIR)/build/flat
 FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS)))
+# Sessions side by side in make signoff: an OpenSTA session of the flat top
+# held 4.3 to 9.4 GB in flat-7, so three at a time stay within 47 GB.
+FLAT_JOBS ?= 3
 
 # The routed top and the tile's views. An earlier stage of the top can stand
 # in from the command line, with FLAT_TOP_SPEF= when it has no parasitics.
@@ -270,7 +273,7 @@ signoff: views
 	  "signoff run signoff/prs_tile.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-tile" \
 	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --out build/signoff/prs_top" \
 	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-top" \
-	  "$(MAKE) scan-tile scan-top scan-routed" "$(MAKE) -j $(words $(FLAT_RUNS)) flat-timing" "$(MAKE) check-targets" \
+	  "$(MAKE) scan-tile scan-top scan-routed" "$(MAKE) -j $(FLAT_JOBS) flat-timing" "$(MAKE) check-targets" \
 	  "$(MAKE) clock-report CLOCK_LEVEL=tile" "$(MAKE) clock-report CLOCK_LEVEL=top"; do \
 	  echo "signoff: $$step"; eval "$$step" || failed="$$failed; $$step"; \
 	done; \
