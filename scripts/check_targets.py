@@ -19,7 +19,7 @@ TILE_RESULTS = PROJECT / "build/flow/prs_tile/results/asap7/prs_tile/base"
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 ASPECT = 2.0
-ASPECT_TOLERANCE = 0.03
+ASPECT_TOLERANCE = 0.005
 CHAINS_PER_TILE = 18
 CHAIN_SPREAD = 0.10
 CHAIN_LIMIT = 500
@@ -246,10 +246,10 @@ def check_size(design, macros, cells, results):
                   f"within {100 * UTILIZATION_TOLERANCE:.0f} points")
 
     die_x0, die_y0, die_x1, die_y1 = design["die"]
-    aspect = (x1 - x0) / (y1 - y0)
+    aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
     results.judge("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-                  f"core {x1 - x0:.3f} x {y1 - y0:.3f} um, width over height {aspect:.3f}, "
-                  f"target {ASPECT:g} within {100 * ASPECT_TOLERANCE:.0f} %")
+                  f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, width over height {aspect:.3f}, "
+                  f"target {ASPECT:g} within {100 * ASPECT_TOLERANCE:.1f} %")
 
     # keep-outs: cells inside the core, pins clear of the corners
     outside = []

@@ -60,7 +60,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True, help="after detailed placement")
-    parser.add_argument("--aspect", type=float, required=True, help="width over height")
+    parser.add_argument("--aspect", type=float, required=True, help="die width over height")
     parser.add_argument("--margin", type=float, required=True, help="die edge to core, um")
     parser.add_argument("--pin-channel", type=float, default=0.0, help="more room along the pin edge, um")
     parser.add_argument("--scan-map", default="", help="pairs of flop and scan twin")
@@ -82,13 +82,30 @@ def main():
         twin = f"{twins[base]}_{flavour}" if base in twins else cell
         scan_area += sizes[twin] * count
 
-    # core at the target utilization once placed, long edge horizontal
+    # Die of the given aspect on the row and pin-track grid, with the core
+    # nearest the area that gives the target utilization once placed. The
+    # aspect holds for the die, so the core is a little wider than that.
     placed_area = area * PLACE_GROWTH
-    core_area = placed_area / args.utilization
-    core_height = round_near(math.sqrt(core_area / args.aspect), ROW_PAIR)
-    core_width = round_up(core_height * args.aspect, COLUMN)
-    die_width = core_width + 2 * args.margin
-    die_height = core_height + 2 * args.margin + args.pin_channel
+    target_core = placed_area / args.utilization
+    rim_x = 2 * args.margin
+    rim_y = 2 * args.margin + args.pin_channel
+    best = None
+    guess = math.sqrt(target_core / args.aspect)
+    for rows in range(int(guess / ROW_PAIR) - 20, int(guess / ROW_PAIR) + 20):
+        core_height = rows * ROW_PAIR
+        die_height = core_height + rim_y
+        core_width = args.aspect * die_height - rim_x
+        columns = round(core_width / COLUMN)
+        if columns <= 0 or abs(columns * COLUMN - core_width) > 1e-6:
+            continue
+        miss = abs(core_width * core_height - target_core)
+        if best is None or miss < best[0]:
+            best = (miss, columns * COLUMN, core_height)
+    if best is None:
+        sys.exit(f"floorplan.py: no die of aspect {args.aspect} fits the row and track grid")
+    _, core_width, core_height = best
+    die_width = core_width + rim_x
+    die_height = core_height + rim_y
 
     flops = sum(count for cell, count in counts.items() if cell.startswith("DFF"))
     core = core_width * core_height
@@ -97,7 +114,8 @@ def main():
         f"flops            {flops}",
         f"cell area        {area:.1f} um2",
         f"core             {core_width:.3f} x {core_height:.3f} um ({core:.1f} um2)",
-        f"die              {die_width:.3f} x {die_height:.3f} um",
+        f"die              {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.1f} um2, "
+        f"aspect {die_width / die_height:.3f})",
         f"utilization      {100 * area / core:.1f} % synthesized",
         f"                 {100 * scan_area / core:.1f} % with scan twins ({scan_area:.1f} um2)",
         f"                 {100 * placed_area / core:.1f} % placed, expected (growth {PLACE_GROWTH})",

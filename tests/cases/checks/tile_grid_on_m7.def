@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN prs_tile ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 10000 6000 ) ;
+DIEAREA ( 0 0 ) ( 12000 6000 ) ;
 ROW ROW_0 asap7sc7p5t 1000 1000 N DO 160 BY 1 STEP 50 0 ;
 ROW ROW_1 asap7sc7p5t 1000 2000 FS DO 160 BY 1 STEP 50 0 ;
 ROW ROW_2 asap7sc7p5t 1000 3000 N DO 160 BY 1 STEP 50 0 ;
