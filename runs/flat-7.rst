@@ -5,24 +5,24 @@ flat-7: flat timing in OpenSTA against the top's own reference: met
 layout of ``signoff-top-6``), with the tile's views of ``signoff-tile-5``.
 Two runs:
 
-- ``flat-6``, commit 643f9d0, still in laypnr: the port budgets now count
-  from the mean clock arrival at the top's own registers, as in the top's
-  sign-off, where the tiles are macros and stay out of that mean. The script
-  loads the sign-off command's SDC helper once, narrows its list of clock
-  sinks to the registers outside the tiles, and reads each constraint file
-  from a copy without the line that would load the helper again. The
-  functional mode then met at SS and FF (the ``vec_data`` and header misses
-  of ``flat-5`` were gone), but the test modes still read hold misses on
-  ports: ``s_axi_wready`` -24.5 ps at FF in shift and capture, the header
-  inputs -5.1 ps at SS in capture.
+- ``flat-6``, commit 643f9d0, still in the place-and-route tool's timer: the
+  port budgets now count from the mean clock arrival at the top's own
+  registers, as in the top's sign-off, where the tiles are macros and stay
+  out of that mean. The script loads the sign-off command's SDC helper once,
+  narrows its list of clock sinks to the registers outside the tiles, and
+  reads each constraint file from a copy without the line that would load
+  the helper again. The functional mode then met at SS and FF (the
+  ``vec_data`` and header misses of ``flat-5`` were gone), but the test
+  modes still read hold misses on ports: ``s_axi_wready`` -24.5 ps at FF in
+  shift and capture, the header inputs -5.1 ps at SS in capture.
 - A check of that miss outside the flat session, on the top alone with the
-  tile's timing view, gave the same -24.5 ps in laypnr and +20.1 ps in
-  OpenSTA, the sign-off command's timer, on the same netlist, SPEF, libraries
-  and constraints. Both put the mean arrival of ``shift_clk0`` at 383 ps;
-  laypnr timed the core clock tree's large buffers behind the reference
-  register up to 8 ps a stage longer (``tools/README.rst`` shows the lines).
-  The sign-off run ``signoff-top-6`` read +20.0 ps on that item
-  (``output_hold/shift/FF``).
+  tile's timing view, gave the same -24.5 ps in the place-and-route tool's
+  timer and +20.1 ps in OpenSTA, the sign-off command's timer, on the same
+  netlist, SPEF, libraries and constraints. Both put the mean arrival of
+  ``shift_clk0`` at 383 ps; the place-and-route tool's timer timed the core
+  clock tree's large buffers behind the reference register up to 8 ps a
+  stage longer (``tools/README.rst`` shows the lines). The sign-off run
+  ``signoff-top-6`` read +20.0 ps on that item (``output_hold/shift/FF``).
 - ``flat-7``, the script of commit a7025ef (8e00a40 changed only a comment)
   in OpenSTA, six sessions side by side at two threads each, each 15 to 50
   minutes. OpenSTA's search from every register's clock pin did not end in

@@ -59,7 +59,7 @@ proc level {pin} {
 
 # Narrow the SDC helper's clock sinks to the registers outside the tiles.
 # The helper keeps them in ::clock_arrival::sinks (as {corner {pin time}})
-# in laypnr; its full form in OpenSTA keeps them in
+# in the place-and-route tool's timer; its full form in OpenSTA keeps them in
 # ::clock_arrival::latencies (as {clock {pin {corner time}}}). Whichever is
 # defined is wrapped; a helper with neither stops the run.
 proc narrow_sinks {} {
