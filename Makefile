@@ -257,25 +257,21 @@ $(CLOCK_WORK)/$(CLOCK_LEVEL)_%.rpt: FORCE
 	  || tail -3 $(CLOCK_WORK)/$(CLOCK_LEVEL)_$*.log
 
 # Hand-off views of both levels, and the whole sign-off from the committed
-# files: each level rebuilt to GDS and judged whole by the sign-off command
-# (the tile first, since the top reads its views), the top's shift-mode power
-# and drop, then the project's own checks. Every step runs; the target fails
-# at the end if any step failed.
+# files: each level rebuilt to GDS and judged whole by the sign-off command,
+# one whole run at a time (the tile first, since the top reads its views),
+# both levels' shift-mode power and drop, then the project's own checks.
+# The top's layout is built during the tile's run, and the shift-mode runs
+# and own checks go during the top's. Every step runs; the target fails at
+# the end if any step failed. SIGNOFF_RELEASE=1 runs both whole runs under
+# the release bars.
 SIGNOFF_CORES ?= 8
-SIGNOFF_SHIFT_POWER := -D "power_run=test=shift +period_ns=5" -D power_mode=shift \
-  -D power_from=shift_start_ns -D power_to=shift_end_ns
+SIGNOFF_RELEASE ?=
+# Flat sessions side by side during the top's whole run
+SIGNOFF_FLAT_JOBS ?= 2
 
 .PHONY: views signoff
 views: views-tile views-top
 
-signoff: views
-	@failed=""; \
-	for step in "signoff run signoff/prs_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/prs_tile" \
-	  "signoff run signoff/prs_tile.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-tile" \
-	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --out build/signoff/prs_top" \
-	  "signoff run signoff/prs_top.toml -j $(SIGNOFF_CORES) --only power,ir $(SIGNOFF_SHIFT_POWER) --out build/signoff/ir-shift-top" \
-	  "$(MAKE) scan-tile scan-top scan-routed" "$(MAKE) -j $(FLAT_JOBS) flat-timing" "$(MAKE) check-targets" \
-	  "$(MAKE) clock-report CLOCK_LEVEL=tile" "$(MAKE) clock-report CLOCK_LEVEL=top"; do \
-	  echo "signoff: $$step"; eval "$$step" || failed="$$failed; $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; echo "signoff: every step passed"
+signoff:
+	MAKE="$(MAKE)" SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) \
+	  FLAT_JOBS=$(SIGNOFF_FLAT_JOBS) bash scripts/signoff_all.sh
