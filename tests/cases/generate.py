@@ -4,7 +4,7 @@
 import argparse
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 from typing import Dict, List, Optional, Tuple
 
@@ -560,8 +560,40 @@ def run_stacks(directory: Path):
         for data in (first, second):
             trace.send(2 * index + 1, plain_stack(rng, version, p.PROTO_TCP), 4, index)
             trace.send(2 * index + 1, data, beats_for(data), index)
+    trace.drain()
+    trace.set_enable(False)
+    trace.wait_idle()
+    fresh_entry(trace)
     closing(trace)
     trace.finish(directory)
+
+
+def fresh_entry(trace: Trace):
+    """TCAM entry 15 rewritten while idle, key word last, and matched by the first header after the enable."""
+    rng = trace.random
+    old_key = trace.chip.program.tcam[15].key_value
+    entry = programs.step(programs.ETH, p.ETH_LOCAL << 16, programs.ETHERTYPE, next_state=programs.DONE,
+                          advance=14, record=True, record_class=programs.L3, end=True)
+    words = entry.words()
+    for word in [1, 2, 3, 0]:
+        trace.write(m.tcam_addr(15, word), words[word], delays=(0, 0, 0))
+    trace.write(m.ADDR_CTRL, 1, delays=(0, 0, 0))
+    trace.barrier()
+
+    # Each stream's first slot after the enable carries a header that only the new key matches, so its
+    # parse differs in the first step from one with the old key word.
+    program = trace.chip.program
+    stale = replace(program, tcam=program.tcam[:15] + [replace(entry, key_value=old_key)])
+    for stream in range(m.STREAMS):
+        data = outer_l2(rng, p.ETH_LOCAL) + p.ipv4(address4(rng), address4(rng), p.PROTO_TCP, 20) \
+            + l4(rng, p.PROTO_TCP)
+        padded = data.ljust(m.HEADER_BYTES, b"\0")
+        if not m.parse(program, padded, beats_for(data) - 1).steps[0].startswith("t1 entry 15 "):
+            raise AssertionError("the first step does not take entry 15")
+        if m.parse(stale, padded, beats_for(data) - 1).steps[0].startswith("t1 entry 15 "):
+            raise AssertionError("the old key word of entry 15 matches the header too")
+        trace.send(stream, data, beats_for(data), stream)
+    trace.drain()
 
 
 def flow_pairs(rng):
