@@ -141,6 +141,7 @@ puts "clock_tree: $moved clock buffers taken into the regions of their loads"
 detailed_placement
 check_placement -verbose
 
+source [file dirname [info script]]/hold_cells.tcl
 source [file dirname [info script]]/../common/clock_tree.tcl
 
 # Finish hold repair beyond the stock cap of 20% new buffers. The 5% derates

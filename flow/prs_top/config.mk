@@ -48,8 +48,13 @@ export HOLD_SLACK_MARGIN = 10
 # cells.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* CKINVDC*
 
-# Floorplan from the tile's and the SRAM's LEF sizes, written where the run is
-export SPINE_HEIGHT ?= 80
+# Floorplan from the tile's and the SRAM's LEF sizes, written where the run is.
+# The spine starts at 80 um. On the 1:2 tile the global route overflows the
+# M4 band between the south tiles' pins and the collector regions; at 88 um
+# the layout of route-top-4 needed 6,521 hold buffers against 7,225 and met
+# setup in the flow's final report, which missed by 32.9 ps at 80 um, though
+# the overflow left when the router stopped rose from 2,439 to 3,077 tracks.
+export SPINE_HEIGHT ?= 88
 export TOP_FLOORPLAN_DIR ?= $(abspath $(or $(WORK_HOME),.))/floorplan
 export TOP_FLOORPLAN_TCL = $(TOP_FLOORPLAN_DIR)/floorplan.tcl
 ifneq ($(wildcard $(TILE_LEF)),)
@@ -120,6 +125,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export HOLD_BUFFER_PERCENT = 50
+# The platform's delay cells, barred with the other xp cells, for hold repair
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Clock buffer of the divider's own clock pin, added behind the tree
 export DIVIDER_CLOCK_BUFFER = BUFx4_ASAP7_75t_R
@@ -138,7 +145,7 @@ export SRAM_CLOCK_BUFFER = BUFx10_ASAP7_75t_R
 export REPAIR_SETUP_MARGIN = 50
 
 # Global routing: the nets of least slack are routed first, on the layers of
-# least resistance, and hold repair is finished on the routes
+# least resistance, and only setup is repaired on the routes
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -critical_nets_percentage 30 -verbose

@@ -21,9 +21,9 @@ TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/prs_top/keep_cells.tcl flow/prs_top/repor
   flow/common/report_place.tcl flow/prs_top/scan_top.tcl flow/common/scan_stitch.tcl \
   flow/common/output_buffers.tcl
 TOP_CTS_INPUTS := $(TOP_CONFIG) flow/prs_top/flow.sdc flow/prs_top/clock_prepare.tcl flow/prs_top/clock_tree.tcl \
-  flow/prs_top/report_paths.tcl flow/common/clock_tree.tcl flow/common/timing_summary.tcl flow/common/wire_rc.tcl
+  flow/prs_top/report_paths.tcl flow/prs_top/hold_cells.tcl flow/common/clock_tree.tcl flow/common/timing_summary.tcl flow/common/wire_rc.tcl
 TOP_ROUTE_INPUTS := $(TOP_CONFIG) flow/prs_top/fastroute.tcl flow/prs_top/pre_global_route.tcl \
-  flow/prs_top/global_route.tcl flow/prs_top/route_repair.tcl flow/common/timing_summary.tcl \
+  flow/prs_top/global_route.tcl flow/prs_top/hold_cells.tcl flow/prs_top/route_repair.tcl flow/common/timing_summary.tcl \
   flow/prs_top/congestion_image.tcl
 TOP_FINAL_INPUTS := $(TOP_CONFIG) flow/prs_top/layer_rc.tcl flow/common/final_timing.tcl \
   flow/common/timing_summary.tcl
@@ -102,7 +102,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.stamp $(TOP_RESULTS)/4_cts.odb
 # picture of the gcells that the global route leaves over capacity
 $(TOP_WORK)/congestion.png: $(TOP_RESULTS)/5_1_grt.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_RESULTS)/5_1_grt.odb.def IMAGE_PNG=$@ \
-	  IMAGE_REPORT=$(TOP_WORK)/reports/asap7/prs_top/base/congestion_post_hold_repair.rpt \
+	  IMAGE_REPORT=$(TOP_WORK)/reports/asap7/prs_top/base/congestion_final.rpt \
 	  IMAGE_LEFS="$(call flow_value,$(TOP_CONFIG),$(TOP_WORK),TECH_LEF SC_LEF ADDITIONAL_LEFS)" \
 	  openroad -no_init -no_splash -exit flow/prs_top/congestion_image.tcl
 

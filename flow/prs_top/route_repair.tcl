@@ -8,6 +8,7 @@
 # again only the nets whose cells were added, resized or moved.
 
 source [file dirname [info script]]/../common/timing_summary.tcl
+source [file dirname [info script]]/hold_cells.tcl
 
 set block [ord::get_db_block]
 
