@@ -34,26 +34,26 @@ rm -f "$logs/failed"
 step views-tile $make views-tile
 
 # The tile's whole run goes alongside the top's layout, which needs only the
-# tile's views.
+# tile's views, and then alongside flat timing and the project's own checks
+# on that layout. Flat sessions of 4 to 9.4 GB stay clear of the top's whole
+# run, whose timing sessions take about 4.5 GB each.
 step signoff-tile signoff run signoff/prs_tile.toml -j "$cores" $release --out build/signoff/prs_tile &
 tile_run=$!
 step views-top $make views-top sources-top
-wait "$tile_run"
-
-# The top's whole run goes alongside the shift-mode drop runs and the
-# project's own checks. Two flat sessions at a time stay within the
-# machine's memory beside it.
-step signoff-top signoff run signoff/prs_top.toml -j "$cores" $release --out build/signoff/prs_top &
-top_run=$!
-step ir-shift-tile signoff run signoff/prs_tile.toml -j 4 --only power,ir "${shift_power[@]}" \
-  --out build/signoff/ir-shift-tile
-step ir-shift-top signoff run signoff/prs_top.toml -j 4 --only power,ir "${shift_power[@]}" \
-  --out build/signoff/ir-shift-top
+step flat $make -j "${FLAT_JOBS:-3}" flat-timing
 step scan $make scan-tile scan-top scan-routed
 step check-targets $make check-targets
 step clock-tile $make clock-report CLOCK_LEVEL=tile
 step clock-top $make clock-report CLOCK_LEVEL=top
-step flat $make -j "${FLAT_JOBS:-2}" flat-timing
+step ir-shift-tile signoff run signoff/prs_tile.toml -j 4 --only power,ir "${shift_power[@]}" \
+  --out build/signoff/ir-shift-tile
+wait "$tile_run"
+
+# the top's whole run, and its shift-mode drop beside it
+step signoff-top signoff run signoff/prs_top.toml -j "$cores" $release --out build/signoff/prs_top &
+top_run=$!
+step ir-shift-top signoff run signoff/prs_top.toml -j 4 --only power,ir "${shift_power[@]}" \
+  --out build/signoff/ir-shift-top
 wait "$top_run"
 
 if [[ -s $logs/failed ]]; then
