@@ -62,6 +62,60 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     break
   }
 }
+
+# Hold in the capture mode. The phases then run undelayed and in step, but
+# the flow's constraints keep them apart, since in the shift mode their
+# delays differ by whole sections. On layout e6 of route-top-4 sign-off found
+# the tiles' scan outputs 25.5 ps short of hold at FF at 3 return lockup
+# latches, and tile 3's vector 10.5 ps short at 22 collector registers, in
+# the capture mode only. Time those ends as the capture constraints do (test
+# mode set, the phase generator's bypass selects at 0, the phases in step,
+# their hold uncertainty) and give each end that misses a delay cell on its
+# own branch, just behind the tile's pin, so that no other path slows.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_pins u_phase_generator.u_phase_*.u_select/Y]
+unset_clock_groups -asynchronous -all
+set_clock_uncertainty -hold 10 [get_clocks {test_clk shift_clk*}]
+set capture_ends [concat [get_pins -hierarchical u_tile_scan_*.g_chain*.g_return.u_lockup/D] \
+  [get_pins -hierarchical u_collector.*/D]]
+set capture_cells 0
+for {set round 1} {$round <= 6} {incr round} {
+  set missed 0
+  foreach end $capture_ends {
+    set path [find_timing_paths -path_delay min -to $end]
+    if {![llength $path] || [get_property $path slack] >= $::env(CAPTURE_HOLD_MARGIN)} {
+      continue
+    }
+    incr missed
+    # the first pin behind a tile's output on the path, else the end itself
+    set load $end
+    set behind_tile 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$behind_tile} {
+        set load $pin
+        break
+      }
+      if {[get_property $pin direction] eq "output" \
+          && [get_property [get_property $pin instance] ref_name] eq "prs_tile"} {
+        set behind_tile 1
+      }
+    }
+    insert_buffer -buffer_cell $::env(CAPTURE_HOLD_CELL) -load_pins [get_pins [get_full_name $load]] \
+      -buffer_name capture_hold -net_name capture_hold
+    incr capture_cells
+  }
+  puts "route_repair.tcl: capture round $round: $missed ends short of $::env(CAPTURE_HOLD_MARGIN) ps of hold"
+  if {!$missed} {
+    break
+  }
+}
+puts "route_repair.tcl: $capture_cells delay cells for hold in the capture mode"
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_pins u_phase_generator.u_phase_*.u_select/Y]
+set_clock_groups -asynchronous -group {test_clk shift_clk0} -group shift_clk1 -group shift_clk2 \
+  -group shift_clk3
+
 detailed_placement
 check_placement -verbose
 
