@@ -7,18 +7,18 @@ prs_tile,bench_shift_start_ns,2656
 prs_tile,bench_throughput_pct,100
 prs_tile,bench_traffic_end_ns,5578
 prs_tile,bench_traffic_start_ns,2379
-prs_tile,cell_area_um2,5472.95
-prs_tile,core_area_um2,10023.6
-prs_tile,die_area_um2,10797.8
+prs_tile,cell_area_um2,5509.17
+prs_tile,core_area_um2,10003
+prs_tile,die_area_um2,10786.9
 prs_tile,excepted_endpoints,0
 prs_tile,exceptions,6
-prs_tile,hold_slack_ns,0.007739
+prs_tile,hold_slack_ns,0.007656
 prs_tile,period_ns,1
-prs_tile,power_mw,7.17955
-prs_tile,setup_slack_ns,0.027081
+prs_tile,power_mw,7.37219
+prs_tile,setup_slack_ns,0.015706
 prs_tile,synth_cells,27070
 prs_tile,timed_endpoints,42453
-prs_tile,wire_length_um,299950
+prs_tile,wire_length_um,300118
 prs_top,bench_cycles,5852
 prs_top,bench_latency_cycles,20
 prs_top,bench_latency_spread_cycles,0
