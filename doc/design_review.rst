@@ -196,3 +196,25 @@ Their rows follow.
        vector output, because inside the tile those paths are only a
        register and a port buffer.
      - Tile and top timing at SS
+   * - P5
+     - The 1:2 ratio applied to the tile's core, and the die margin and pin
+       channel then made the die 143.856 x 75.06 um, 1.92:1.
+     - moderate
+     - The ratio holds for the die, on the row and pin-track grid, with the
+       core sized for 52% at detailed placement.
+     - Target check ``aspect``; the die-area goal in the tile's sign-off;
+       ``tile-outline-1``
+   * - P6
+     - Hold repair on the top's global routes read the collector's clock
+       119 ps later than the extraction does, and padded about 13,000
+       buffers into the spine that the routed layout did not need.
+     - serious
+     - Hold is repaired behind the tree and on the extracted routes only,
+       with the platform's delay cells freed for it.
+     - ``route-top-4``; hold at SS and FF in the top's sign-off
+   * - P7
+     - On the 1:2 tile an 80 um spine left the top 32.9 ps short of setup
+       after the repair on the extracted routes.
+     - moderate
+     - The spine is 88 um tall.
+     - ``route-top-4``; setup at SS in the top's sign-off

@@ -318,8 +318,13 @@ The tile is a 1:2 rectangle at 52% utilization, because its multiplexers and
 XOR trees are bound by wires. At 26,000 cells with an average of about
 0.16 um2 the cells need about 4,200 um2, which gives a core of about
 8,000 um2, or 63 by 127 um. The first synthesis sets the exact size, which
-the floorplan script derives from the netlist. The tile routes on M1 to M6
-and has its supply pins on M6.
+the floorplan script derives from the netlist: the core's area gives 52%
+once the cells have grown by the measured 1.20 to detailed placement, and
+the die, with a 1.08 um margin on each side and a 2.16 um pin channel along
+the south edge, is exactly twice as wide as it is tall, on the row and
+pin-track grid. The synthesized tile gives a die of 146.88 by 73.44 um
+(10,787 um2) around a core of 144.72 by 69.12 um. The tile routes on M1 to
+M6 and has its supply pins on M6.
 
 The long edge that faces the spine holds every data pin. In the tile's own
 frame this is the south edge. From west to east it holds the header pins,
@@ -340,7 +345,8 @@ The spine carries the top's logic and the horizontal buses. Its busiest
 cross-section, between columns 0 and 1, carries about 2,100 wires: 822 for
 headers, 929 for the vector, 263 for the mask and about 80 for
 configuration. M4 and M6 give about 27 tracks per um together, so the spine
-starts at 80 um and is then set from the congestion map. The mask return
+starts at 80 um and is then set from the congestion map and the hold
+repair; it is 88 um on the 1:2 tile. The mask return
 and the vector are routed on M4 and M6, and the headers for columns 1 and 2
 on M2.
 

@@ -191,3 +191,48 @@ and fix of each run that decided something.
      - not judged
      - 0
      - 157,955 (die)
+   * - ``tile-outline-1``
+     - tile
+     - sign-off, slack, electrical and placement (1:2 die)
+     - +15.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 10,787 (die)
+   * - ``route-top-4`` i
+     - top
+     - detailed route, repair rounds, merged GDS (1:2 tile, settings of h)
+     - -0.0
+     - 0
+     - +11.2 (FF)
+     - 3,677 (global route)
+     - 0
+     - not read
+   * - ``route-top-4`` e1, e2, e4
+     - top
+     - global route
+     - not read
+     - not read
+     - not read
+     - 2,516, 2,314, 2,765 (global route)
+     - not run
+     - not read
+   * - ``route-top-4`` e5
+     - top
+     - detailed route, repair rounds, merged GDS
+     - -32.9
+     - -32.9
+     - +10.9 (FF)
+     - 2,439 (global route)
+     - 0
+     - 92,299 (cells and macros)
+   * - ``route-top-4`` e6
+     - top
+     - detailed route, repair rounds, merged GDS (kept)
+     - -0.0
+     - 0
+     - +10.2 (FF)
+     - 3,077 (global route)
+     - 0
+     - 92,136 (cells and macros)
