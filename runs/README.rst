@@ -236,3 +236,22 @@ and fix of each run that decided something.
      - 3,077 (global route)
      - 0
      - 92,136 (cells and macros)
+   * - ``route-top-4`` e7
+     - top
+     - detailed route, repair rounds, merged GDS (tree trial, dropped)
+     - -6.8
+     - -6.8
+     - +11.3 (FF)
+     - 2,328 (global route)
+     - 0
+     - not read
+   * - ``route-top-4`` e8
+     - top
+     - detailed route, repair rounds, capture-mode hold pass, merged GDS
+       (kept)
+     - -0.0
+     - 0
+     - +10.2 (FF)
+     - 3,077 (global route)
+     - 0
+     - not read

@@ -39,10 +39,9 @@ works on the placement estimate, which stood closer to the extraction.
 
 The recorded cause, the 5% derates on about 585 ps of clock latency at SS,
 remains for the port paths: the header inputs (about 2,340 buffers) and the
-collector's vector outputs (about 880). No change to the tree was tried: its
-latency is set by the tiles' insertion delay (about 300 ps at SS) plus the
-trunk to the farthest tile pins, and the attempt here went to the count
-that the reports showed to be spurious.
+collector's vector outputs (about 880). The latency is set by the tiles' insertion
+delay (about 300 ps at SS) plus the trunk to the farthest tile pins; one
+change of the tree was tried (e7, below).
 
 Runs
 ----
@@ -100,22 +99,62 @@ Runs
      - -32.9 / +29.2
      - 37,467
      - 30.6%
-   * - e6: e5 with the spine at 88 um (kept)
+   * - e6: e5 with the spine at 88 um
      - 2,079 / 0 / 4,442
      - 6,521
      - 4,366 to 3,077
      - -0.0 / +35.2
      - 36,550
      - 26.7%
+   * - e7: e8 with clock buffers at most 120 um apart and the clock on M6
+       and M7
+     - 1,972 / 0 / 4,632
+     - 6,604
+     - 3,634 to 2,328
+     - -6.8 / +22.2
+     - 36,689
+     - 23.7%
+   * - e8: e6 with the capture-mode hold pass (kept)
+     - 2,079 / 0 / 4,442, and 35 delay cells in the capture pass
+     - 6,556
+     - 4,366 to 3,077
+     - -0.0 / +35.2
+     - 36,585
+     - 26.7%
 
-e6 is kept: hold is repaired behind the tree (placement estimate) and on
-the extracted routes only, with the platform's HB delay cells freed for it
+In e6 hold is repaired behind the tree (placement estimate) and on the
+extracted routes only, with the platform's HB delay cells freed for it
 (``flow/prs_top/hold_cells.tcl``), and the spine is 88 um tall. Its final
 netlist holds 6,289 hold cells, 6,265 of them delay cells; 298 stand in
-front of the collector's last stage. Clock latency at SS is unchanged
-(292.8 to 585.4 ps in the tree builder's report; tile pins 270 to 317 ps).
-The flow's final report (extracted, both corners) meets setup and hold, and
-detailed routing ends with 0 violations.
+front of the collector's last stage. The flow's final report (extracted,
+both corners) met setup and hold, and detailed routing ended with 0
+violations. Sign-off's timing checks on it (``signoff run ... --only
+slack,electrical``) failed two items, both in the capture mode::
+
+   fail hold/capture/TT: -0.014496 ns (at least 0), u_tile_6/scan_out[5] to u_tile_scan_6.g_chain[5].g_return.u_lockup/D; 3 of 14485 endpoints miss
+   fail hold/capture/FF: -0.025483 ns (at least 0), u_tile_6/scan_out[5] to u_tile_scan_6.g_chain[5].g_return.u_lockup/D; 25 of 14485 endpoints miss
+
+In the capture mode the phases run undelayed and in step, and sign-off
+times the tiles' scan outputs into the return lockup latches (3 ends) and
+tile 3's vector into the collector (22 ends) across phases, which the
+flow's constraints keep apart. On e6 the spurious hold buffers of the
+global routes had happened to cover these. e8 adds a pass after the repair
+rounds on the extracted routes that times those ends as the capture
+constraints do and gives each end short of 5 ps a delay cell on its own
+branch behind the tile's pin (35 cells in three rounds). An OpenSTA check of
+those ends with the capture constraints, which read -22.1 ps on e6 where
+sign-off read -25.5 ps, reads +7.2 ps at FF and +16.0 ps at TT on e8. A
+first try with the stock hold repair in that mode (over every end) inserted
+3,351 buffers, chasing the tiles' reset pins, whose capture budget the flow
+does not hold, and broke setup; it was dropped. e8 is kept; its setup, hold
+and drop are those of the top's sign-off run.
+
+The clock latency (292.8 to 585.4 ps in the tree builder's report at SS;
+tile pins 270 to 317 ps) is unchanged by these runs. e7 tried the tree on
+the upper layers with buffers at most 120 um apart, where the trunk's long
+M6 nets had taken 130 to 140 ps a stage: the latency rose to 308.4 to 624.5
+ps and the tile pins to 282 to 343 ps, with 15 levels against 13, so the
+change was dropped.
 
 Global-route overflow
 ---------------------
@@ -132,5 +171,5 @@ hold buffers from the global routes' estimate (e5), gave 2,516, 2,314 and
 these figures.
 
 Not checked here: power and drop of these layouts (the sign-off runs of the
-kept layout give them), and the tree changes that the earlier record
-suggested.
+kept layout give them), and a shorter tree inside the tile, which would
+need the tile signed off again.
