@@ -218,3 +218,15 @@ Their rows follow.
      - moderate
      - The spine is 88 um tall.
      - ``route-top-4``; setup at SS in the top's sign-off
+   * - P8
+     - With the hold buffers of the global routes gone, the tiles' scan
+       outputs reached three return lockup latches 25.5 ps short of hold at
+       FF in the capture mode, and tile 3's vector 22 collector registers
+       10.5 ps short; the flow's constraints keep the phases apart and never
+       timed these paths.
+     - serious
+     - After the repair rounds on the extracted routes, the flow times those
+       ends as the capture constraints do and gives each end that misses a
+       delay cell on its own branch behind the tile's pin.
+     - ``route-top-4`` e8; hold in the capture mode in the top's sign-off
+       (``signoff-top-7``: 4 ends still 0.7 ps short, open)

@@ -75,14 +75,14 @@ block carry its supply straps, which your bumps land on.
      - Value
      - Run
    * - Die
-     - 656.586 x 240.57 um
-     - ``signoff-top-6``
+     - 668.682 x 245.16 um
+     - ``signoff-top-7``
    * - Routing layers of the top's signals
      - M2 to M7
-     - ``signoff-top-6``
+     - ``signoff-top-7``
    * - DRC and LVS of the merged GDS
      - pass
-     - ``signoff-top-6``
+     - ``signoff-top-7``
 
 Supply
 ------
@@ -138,35 +138,36 @@ added.
      - VSS drop
      - Run
    * - Tile, functional
-     - 7.18 mW
-     - 0.201%
-     - 0.200%
-     - ``signoff-tile-5``
+     - 7.37 mW
+     - 0.195%
+     - 0.182%
+     - ``signoff-tile-6``
    * - Tile, shift
-     - 8.18 mW
-     - 0.117% on the worse rail
-     -
-     - ``ir-tile-1``
+     - 8.38 mW
+     - 0.123%
+     - 0.092%
+     - ``ir-3``
    * - Top with its tiles, functional
-     - 93.32 mW (estimate)
-     - 1.009% (estimate)
-     - 1.562% (estimate)
-     - ``signoff-top-6``
+     - 94.62 mW (estimate)
+     - 1.157% (estimate)
+     - 1.129% (estimate)
+     - ``ir-3``
    * - Top with its tiles, shift
-     - 74.2 mW (estimate)
-     - 0.69% (estimate)
-     - 1.04% (estimate)
-     - ``ir-top-2``
+     - 75.69 mW (estimate)
+     - 0.836% (estimate)
+     - 1.105% (estimate)
+     - ``ir-3``
    * - SRAM, functional
-     - 9.41 mW, of which 4.41 mW from its Liberty model (estimate)
+     - 9.41 mW, of which 4.41 mW from its Liberty model (estimate, layout
+       h)
      -
      -
      - ``signoff-top-6``
    * - Both levels, worse rail, functional
      -
      -
-     - 1.76% of 2.4% (estimate)
-     - ``signoff-top-6`` with ``signoff-tile-5``
+     - 1.35% of 2.4% (estimate)
+     - ``ir-3`` with ``signoff-tile-6``
 
 Clocks and resets
 -----------------
@@ -224,25 +225,25 @@ clock, so the tester drives them like its other inputs.
      - FF
      - Run
    * - ``clk`` pin to the mean arrival at the registers
-     - 525.0
-     - 393.9
-     - 316.5
-     - ``signoff-top-6``
+     - 554.3
+     - 401.1
+     - 311.0
+     - ``signoff-top-7``
    * - Skew of the ``clk`` port registers against that mean (limit 50)
-     - 23.9
-     - 29.3
-     - 30.5
-     - ``signoff-top-6``
+     - 18.0
+     - 15.3
+     - 13.4
+     - ``signoff-top-7``
    * - Skew of the AXI port registers (limit 100)
-     - 2.2
-     - 2.9
-     - 3.9
-     - ``signoff-top-6``
+     - 6.1
+     - 4.7
+     - 3.6
+     - ``signoff-top-7``
    * - Clock pin slew at TT (limit 60)
      -
-     - 48.4
+     - 46.5
      -
-     - ``signoff-top-6``
+     - ``signoff-top-7``
 
 Timing views
 ------------
@@ -342,29 +343,29 @@ use a driver no weaker than that and keep each output's load at or below
      - Hold FF
      - Run
    * - Top, func
-     - 0.0 (lockup latches borrowing)
-     - +17.0
-     - +160.0 (SRAM read, estimate)
-     - +3.1 (``hdr_data[832]``)
-     - ``signoff-top-6``
+     - +12.1 (``hdr_start[6]``)
+     - +38.8
+     - +177.5 (SRAM read, estimate)
+     - +9.8
+     - ``signoff-top-7``
    * - Top, shift
      - 0.0 (lockup latches borrowing)
-     - +35.9
-     - +434.9
-     - +12.3
-     - ``signoff-top-6``
+     - +38.8
+     - +456.7
+     - +9.8
+     - ``signoff-top-7``
    * - Top, capture
-     - +1,613.2
-     - +21.0
-     - +2,197.6
-     - +6.5
-     - ``signoff-top-6``
+     - +1,468.9
+     - +21.2
+     - +2,233.0
+     - -0.7 (4 ends from tile 3 into the collector; open)
+     - ``signoff-top-7``
    * - Top, output hold, every mode
      -
-     - +71.5 (shift)
+     - +113.0 (shift)
      -
-     - +20.0 (shift, ``s_axi_wready``)
-     - ``signoff-top-6``
+     - +52.1 (capture, ``s_axi_wready``)
+     - ``signoff-top-7``
    * - Top, flat across the tiles, every mode
      - 0.0
      -
@@ -372,17 +373,17 @@ use a driver no weaker than that and keep each output's load at or below
      - +5.0 (func, ``hdr_data[10]``)
      - ``flat-7``
    * - Tile, func
-     - +27.1
+     - +15.7
      -
      -
      - +7.7 (every mode)
-     - ``signoff-tile-5``
+     - ``signoff-tile-6``
    * - Tile, shift and capture
-     - +3,627 and +3,321
+     - +3,615.7 and +3,372.2
      -
      -
      -
-     - ``signoff-tile-2``
+     - ``signoff-tile-6``
 
 The header inputs have the least hold margin, because their budget lets
 your data change right at the clock edge of the block's reference. Time your
@@ -515,19 +516,19 @@ takes 366 shift cycles and does not invert.
      - Run
    * - Chains, and their length in flops
      - 153, of 364 to 381
-     - ``scan-4``
+     - ``scan-5``
    * - Lockup latches
      - 324
      - ``scan-4``
    * - Shift simulation on the routed netlist
      - 80,370 bits checked, 0 errors
-     - ``scan-4``
+     - ``scan-5``
    * - Spacing of the shift phases at SS, TT and FF
-     - 1.22 to 1.23, 0.80 and 0.57 ns
-     - ``signoff-top-6``
+     - 1.16 to 1.19, 0.75 to 0.76 and 0.53 ns
+     - ``signoff-top-7``
    * - ``test_clk`` pin to the mean arrival of ``shift_clk0`` at SS and FF
-     - 662.6 and 384.9 ps
-     - ``signoff-top-6``
+     - 695.5 and 382.2 ps
+     - ``signoff-top-7``
    * - Skew of the ``shift_clk0`` port registers (limit 250 ps)
-     - 26.3 to 31.5 ps
-     - ``signoff-top-6``
+     - 12.0 to 20.4 ps
+     - ``signoff-top-7``

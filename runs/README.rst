@@ -255,3 +255,23 @@ and fix of each run that decided something.
      - 3,077 (global route)
      - 0
      - not read
+   * - ``signoff-tile-6``
+     - tile
+     - sign-off, whole, fresh clone, empty build: PASS (a release run before
+       it failed only on the old recorded figures)
+     - +15.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 10,787 (die)
+   * - ``signoff-top-7``
+     - top
+     - sign-off, whole (layout e8): FAIL on slack (capture hold, -0.7 ps at
+       FF), ir (stale bump points) and record
+     - +12.1 (func); 0.0 (shift, latch borrow)
+     - 0
+     - -0.7 (FF, capture)
+     - 3,077 (global route)
+     - 0
+     - 163,934 (die)
