@@ -104,7 +104,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_WORK)/final.stamp $(TILE_RESULTS)/5_route.od
 	$(call flow_defs,$(TILE_CONFIG),$(TILE_WORK),6_1_fill 6_final)
 
 $(TILE_WORK)/routed.png: $(TILE_RESULTS)/6_final.gds
-	$(call flow_image,$(TILE_CONFIG),$(TILE_WORK),$(TILE_RESULTS)/6_final.def,$@)
+	IMAGE_RESOLUTION=0.2 $(call flow_image,$(TILE_CONFIG),$(TILE_WORK),$(TILE_RESULTS)/6_final.def,$@)
 
 # tile views: layout, netlist and constraints as the flow wrote them
 $(TILE_VIEWS)/prs_tile.gds: $(TILE_RESULTS)/6_final.gds

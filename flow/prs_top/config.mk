@@ -158,7 +158,7 @@ export ROUTE_REPAIR_SETUP_MARGIN = 15
 export ROUTE_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_REPAIR_ROUNDS = 3
 # Hold in the capture mode, repaired on its own ends after the rounds
-export CAPTURE_HOLD_MARGIN = 5
+export CAPTURE_HOLD_MARGIN = 15
 export CAPTURE_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
 # Fill cells go in after detailed routing, so they are plain fillers,

@@ -72,6 +72,9 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
 # mode set, the phase generator's bypass selects at 0, the phases in step,
 # their hold uncertainty) and give each end that misses a delay cell on its
 # own branch, just behind the tile's pin, so that no other path slows.
+# On layout e8 sign-off read four of these ends 0.7 ps short where this pass
+# had left them 5 ps over (signoff-top-7), so the margin is set above that
+# 5.7 ps gap with room for the spread between layouts.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_pins u_phase_generator.u_phase_*.u_select/Y]
 unset_clock_groups -asynchronous -all
@@ -81,14 +84,15 @@ set capture_ends [concat [get_pins -hierarchical u_tile_scan_*.g_chain*.g_return
 set capture_cells 0
 for {set round 1} {$round <= 6} {incr round} {
   set missed 0
+  set capture_unmended [dict create]
   foreach end $capture_ends {
     set path [find_timing_paths -path_delay min -to $end]
     if {![llength $path] || [get_property $path slack] >= $::env(CAPTURE_HOLD_MARGIN)} {
       continue
     }
     incr missed
-    # the first pin behind a tile's output on the path, else the end itself
-    set load $end
+    # the first pin behind a tile's output on the path
+    set load ""
     set behind_tile 0
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -101,20 +105,51 @@ for {set round 1} {$round <= 6} {incr round} {
         set behind_tile 1
       }
     }
+    # A path that starts at no tile pin gets no cell: one on the end's own
+    # pin would slow every other path into it too.
+    if {$load eq ""} {
+      dict set capture_unmended [get_full_name $end] [format %.1f [get_property $path slack]]
+      continue
+    }
     insert_buffer -buffer_cell $::env(CAPTURE_HOLD_CELL) -load_pins [get_pins [get_full_name $load]] \
       -buffer_name capture_hold -net_name capture_hold
     incr capture_cells
   }
   puts "route_repair.tcl: capture round $round: $missed ends short of $::env(CAPTURE_HOLD_MARGIN) ps of hold"
-  if {!$missed} {
+  if {$missed == [dict size $capture_unmended]} {
     break
   }
 }
 puts "route_repair.tcl: $capture_cells delay cells for hold in the capture mode"
+dict for {end slack} $capture_unmended {
+  puts "route_repair.tcl: capture end $end left at $slack ps of hold: its path starts at no tile pin"
+}
+puts [format "route_repair.tcl: capture mode after the pass: hold %.1f ps, setup %.1f ps" \
+  [worst_slack -min] [worst_slack -max]]
+
+# Back to the flow's constraints: no case analysis, no hold uncertainty on
+# the test clocks, and the phases' asynchronous groups as flow.sdc declares
+# them, read from that file so that the two cannot drift apart.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_pins u_phase_generator.u_phase_*.u_select/Y]
-set_clock_groups -asynchronous -group {test_clk shift_clk0} -group shift_clk1 -group shift_clk2 \
-  -group shift_clk3
+unset_clock_uncertainty -hold [get_clocks {test_clk shift_clk*}]
+set groups_restored 0
+foreach sdc $::env(TIMING_SDC_FILES) {
+  set file [open $sdc]
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_clock_groups\s+-asynchronous\s} $line]} {
+      eval $line
+      incr groups_restored
+    }
+  }
+}
+if {!$groups_restored} {
+  error "route_repair.tcl: no asynchronous clock groups found in $::env(TIMING_SDC_FILES)"
+}
+puts [format "route_repair.tcl: functional constraints again: setup %.1f ps, hold %.1f ps" \
+  [worst_slack -max] [worst_slack -min]]
 
 detailed_placement
 check_placement -verbose
