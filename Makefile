@@ -260,14 +260,15 @@ $(CLOCK_WORK)/$(CLOCK_LEVEL)_%.rpt: FORCE
 # files: each level rebuilt to GDS and judged whole by the sign-off command,
 # one whole run at a time (the tile first, since the top reads its views),
 # both levels' shift-mode power and drop, then the project's own checks.
-# The top's layout, flat timing and the own checks run during the tile's
-# whole run, and the top's shift-mode drop during the top's. Every step runs;
+# The top's layout and the own checks run during the tile's whole run; flat
+# timing starts after the top's layout and runs on beside the top's whole
+# run, and the top's shift-mode drop follows it there. Every step runs;
 # the target fails at the end if any step failed. SIGNOFF_RELEASE=1 runs both
 # whole runs under the release bars.
 SIGNOFF_CORES ?= 8
 SIGNOFF_RELEASE ?=
-# Flat sessions side by side during the tile's whole run
-SIGNOFF_FLAT_JOBS ?= 3
+# Flat sessions side by side, beside the top's whole run
+SIGNOFF_FLAT_JOBS ?= 2
 
 .PHONY: views signoff
 views: views-tile views-top

@@ -34,13 +34,16 @@ rm -f "$logs/failed"
 step views-tile $make views-tile
 
 # The tile's whole run goes alongside the top's layout, which needs only the
-# tile's views, and then alongside flat timing and the project's own checks
-# on that layout. Flat sessions of 4 to 9.4 GB stay clear of the top's whole
-# run, whose timing sessions take about 4.5 GB each.
+# tile's views, and alongside the project's own checks on that layout. Flat
+# timing starts once the top's layout is built and goes on beside the top's
+# whole run, so that it does not hold that run back; its sessions of 4 to
+# 9.4 GB and the top's run (up to 19 GB) stay within memory at FLAT_JOBS=2.
+# The top's shift-mode drop waits for flat timing, for the same reason.
 step signoff-tile signoff run signoff/prs_tile.toml -j "$cores" $release --out build/signoff/prs_tile &
 tile_run=$!
 step views-top $make views-top sources-top
-step flat $make -j "${FLAT_JOBS:-3}" flat-timing
+step flat $make -j "${FLAT_JOBS:-2}" flat-timing &
+flat_run=$!
 step scan $make scan-tile scan-top scan-routed
 step check-targets $make check-targets
 step clock-tile $make clock-report CLOCK_LEVEL=tile
@@ -49,9 +52,11 @@ step ir-shift-tile signoff run signoff/prs_tile.toml -j 4 --only power,ir "${shi
   --out build/signoff/ir-shift-tile
 wait "$tile_run"
 
-# the top's whole run, and its shift-mode drop beside it
+# the top's whole run, and its shift-mode drop beside it once flat timing
+# has ended
 step signoff-top signoff run signoff/prs_top.toml -j "$cores" $release --out build/signoff/prs_top &
 top_run=$!
+wait "$flat_run"
 step ir-shift-top signoff run signoff/prs_top.toml -j 4 --only power,ir "${shift_power[@]}" \
   --out build/signoff/ir-shift-top
 wait "$top_run"
