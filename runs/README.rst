@@ -275,3 +275,23 @@ and fix of each run that decided something.
      - 3,077 (global route)
      - 0
      - 163,934 (die)
+   * - ``route-top-5`` e9
+     - top
+     - detailed route, repair rounds, capture-mode hold pass at 15 ps, merged
+       GDS (kept)
+     - -0.0
+     - 0
+     - +10.2 (FF)
+     - 3,077 (global route)
+     - 0
+     - 163,934 (die)
+   * - ``signoff-top-8``
+     - top
+     - sign-off, the recorded checks only (layout e9), with ``--record``:
+       PARTIAL; capture hold met
+     - +13.4 (func); 0.0 (shift, latch borrow)
+     - 0
+     - +7.9 (FF, capture)
+     - 3,077 (global route)
+     - 0
+     - 163,934 (die)

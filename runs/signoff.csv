@@ -27,16 +27,16 @@ prs_top,bench_shift_start_ns,2656
 prs_top,bench_throughput_pct,100
 prs_top,bench_traffic_end_ns,5578
 prs_top,bench_traffic_start_ns,2379
-prs_top,cell_area_um2,4706.07
-prs_top,core_area_um2,148868
-prs_top,die_area_um2,157955
+prs_top,cell_area_um2,4105.89
+prs_top,core_area_um2,154676
+prs_top,die_area_um2,163934
 prs_top,excepted_endpoints,2316
 prs_top,exceptions,15
-prs_top,hold_slack_ns,0.003139
+prs_top,hold_slack_ns,0.007942
 prs_top,max_delays_ns,3
 prs_top,period_ns,1
-prs_top,power_mw,93.3183
+prs_top,power_mw,94.6159
 prs_top,setup_slack_ns,0
-prs_top,synth_cells,15286
+prs_top,synth_cells,15262
 prs_top,timed_endpoints,34230
-prs_top,wire_length_um,1.82305e+06
+prs_top,wire_length_um,1.88649e+06
