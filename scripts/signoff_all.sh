@@ -48,8 +48,12 @@ step scan $make scan-tile scan-top scan-routed
 step check-targets $make check-targets
 step clock-tile $make clock-report CLOCK_LEVEL=tile
 step clock-top $make clock-report CLOCK_LEVEL=top
+# The tile's shift-mode drop compiles its own gate-level model (about 20
+# minutes on one core in release-1.0), so it runs on beside the top's run
+# rather than hold it back.
 step ir-shift-tile signoff run signoff/prs_tile.toml -j 4 --only power,ir "${shift_power[@]}" \
-  --out build/signoff/ir-shift-tile
+  --out build/signoff/ir-shift-tile &
+ir_tile_run=$!
 wait "$tile_run"
 
 # the top's whole run, and its shift-mode drop beside it once flat timing
@@ -60,6 +64,7 @@ wait "$flat_run"
 step ir-shift-top signoff run signoff/prs_top.toml -j 4 --only power,ir "${shift_power[@]}" \
   --out build/signoff/ir-shift-top
 wait "$top_run"
+wait "$ir_tile_run"
 
 if [[ -s $logs/failed ]]; then
   echo "signoff: failed: $(tr '\n' ' ' <"$logs/failed")"
