@@ -229,4 +229,15 @@ Their rows follow.
        ends as the capture constraints do and gives each end that misses a
        delay cell on its own branch behind the tile's pin.
      - ``route-top-4`` e8; hold in the capture mode in the top's sign-off
-       (``signoff-top-7``: 4 ends still 0.7 ps short, open)
+       (``signoff-top-7``: 4 ends still 0.7 ps short)
+   * - P9
+     - The flow's timer read the capture-mode ends into the collector 5.7
+       to 7.1 ps better than sign-off does (the reconvergence credit and the
+       reading of port delays of the timer correlation), so a pass margin of
+       5 ps left four ends 0.7 ps short at FF.
+     - moderate
+     - The capture-mode pass pads those ends to 15 ps; it puts no cell on an
+       end whose path starts at no tile pin, and restores the phases' clock
+       groups from the flow's constraint file.
+     - ``route-top-5`` e9; hold in the capture mode at FF in the top's
+       sign-off (``signoff-top-8``: +7.9 ps; ``release-1.0``)
