@@ -295,3 +295,22 @@ and fix of each run that decided something.
      - 3,077 (global route)
      - 0
      - 163,934 (die)
+   * - ``release-1.0``
+     - tile and top
+     - release run, fresh clone, empty build, under the release bars: both
+       levels SIGNOFF PASS, both shift-mode drop runs pass
+     - +15.7 (tile); +13.4 (top func), 0.0 (top shift, latch borrow)
+     - 0
+     - +7.7 (tile, FF); +7.9 (top, FF, capture)
+     - 3,077 (top, global route)
+     - 0
+     - 10,787 (tile die); 163,934 (top die)
+   * - ``flat-8``
+     - top
+     - flat timing on layout e9: stopped in every session (open)
+     - +7.7 (func, all paths)
+     - 0
+     - +8.3 (func, FF)
+     - not run
+     - not run
+     - not read
