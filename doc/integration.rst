@@ -76,13 +76,13 @@ block carry its supply straps, which your bumps land on.
      - Run
    * - Die
      - 668.682 x 245.16 um
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - Routing layers of the top's signals
      - M2 to M7
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - DRC and LVS of the merged GDS
      - pass
-     - ``signoff-top-7``
+     - ``release-1.0``
 
 Supply
 ------
@@ -146,17 +146,17 @@ added.
      - 8.38 mW
      - 0.123%
      - 0.092%
-     - ``ir-3``
+     - ``release-1.0``
    * - Top with its tiles, functional
      - 94.62 mW (estimate)
-     - 1.157% (estimate)
+     - 1.156% (estimate)
      - 1.129% (estimate)
-     - ``ir-3``
+     - ``release-1.0``
    * - Top with its tiles, shift
      - 75.69 mW (estimate)
      - 0.836% (estimate)
      - 1.105% (estimate)
-     - ``ir-3``
+     - ``release-1.0``
    * - SRAM, functional
      - 9.41 mW, of which 4.41 mW from its Liberty model (estimate, layout
        h)
@@ -167,7 +167,7 @@ added.
      -
      -
      - 1.35% of 2.4% (estimate)
-     - ``ir-3`` with ``signoff-tile-6``
+     - ``release-1.0`` with ``signoff-tile-6``
 
 Clocks and resets
 -----------------
@@ -225,25 +225,25 @@ clock, so the tester drives them like its other inputs.
      - FF
      - Run
    * - ``clk`` pin to the mean arrival at the registers
-     - 554.3
-     - 401.1
+     - 554.2
+     - 401.0
      - 311.0
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - Skew of the ``clk`` port registers against that mean (limit 50)
      - 18.0
-     - 15.3
-     - 13.4
-     - ``signoff-top-7``
+     - 15.4
+     - 13.5
+     - ``release-1.0``
    * - Skew of the AXI port registers (limit 100)
      - 6.1
      - 4.7
      - 3.6
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - Clock pin slew at TT (limit 60)
      -
      - 46.5
      -
-     - ``signoff-top-7``
+     - ``release-1.0``
 
 Timing views
 ------------
@@ -347,25 +347,25 @@ use a driver no weaker than that and keep each output's load at or below
      - +38.8
      - +177.5 (SRAM read, estimate)
      - +9.8
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - Top, shift
      - 0.0 (lockup latches borrowing)
      - +38.8
      - +456.7
      - +9.8
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - Top, capture
      - +1,468.9
      - +21.2
      - +2,233.0
      - -0.7 (4 ends from tile 3 into the collector; open)
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - Top, output hold, every mode
      -
      - +113.0 (shift)
      -
      - +52.1 (capture, ``s_axi_wready``)
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - Top, flat across the tiles, every mode
      - 0.0
      -
@@ -525,10 +525,10 @@ takes 366 shift cycles and does not invert.
      - ``scan-5``
    * - Spacing of the shift phases at SS, TT and FF
      - 1.16 to 1.19, 0.75 to 0.76 and 0.53 ns
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - ``test_clk`` pin to the mean arrival of ``shift_clk0`` at SS and FF
      - 695.5 and 382.2 ps
-     - ``signoff-top-7``
+     - ``release-1.0``
    * - Skew of the ``shift_clk0`` port registers (limit 250 ps)
      - 12.0 to 20.4 ps
-     - ``signoff-top-7``
+     - ``release-1.0``
