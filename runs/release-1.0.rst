@@ -162,3 +162,6 @@ Pending rows
 
 ``signoff/pending`` holds only the project's own row ``grt_overflow``,
 which no check of the command judges; both whole runs passed with it.
+After the release, the project's own row ``flat_timing`` was added for the
+flat timing that did not end (``flat-8``); no check of the command judges it
+either.
