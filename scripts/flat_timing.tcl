@@ -249,30 +249,155 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -format full_clock_expanded -digits 1 >> $report_file
 }
 
-# Time the paths that cross a tile's edge. Hierarchical pins of the tile
-# instances mark the crossing.
+# Time the paths that cross a tile's edge. A search through the tiles'
+# hierarchical pins themselves (find_timing_paths -through) took about 0.4 s
+# a pin on layout e9, and the crossing section did not end in 2.5 hours. So
+# each crossing is taken at the leaf pins that only a crossing path reaches:
+# for a tile input, the loads inside the tile on the pin's inner net; for a
+# tile output, the loads on its outer net (cells and ports of the top, and
+# the inner loads of another tile's input). Every path to such a pin
+# crosses the tile's edge, and every crossing path reaches one of them.
+# The clock tree's pins are left out: a clock's way into a tile is timed as
+# clock arrival, not as a data path, and OpenSTA gives those pins a slack
+# but no path through them.
+#
+# The pins are ranked by their slack without clock reconvergence pessimism
+# removal (CRPR), which is the worst over all paths through the pin, and so
+# a lower bound on the slack of each of those paths with CRPR. A pin's slack
+# with CRPR is no such bound: on layout e9 two crossing paths had 4 and
+# 18 ps less hold slack than their pins showed, both to a flop whose worst
+# path is the loop from its own output, with a larger credit (flat-9). With
+# CRPR back on,
+# the ranked pins are reported path by path until the next pin's bound is no
+# less than the worst path found, so the worst crossing path is the one
+# reported; a path below its pin's bound fails the run. A path found by
+# find_timing_paths lasts only until the next search, so what is reported
+# of it is read at once.
 set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
 set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
 
+# leaf pins and ports on a net, going down through hierarchical pins
+proc net_loads {net} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin is_hierarchical]} {
+      set inner [get_nets -quiet [get_full_name $pin]]
+      if {![llength $inner]} {
+        fail "no net inside the hierarchical pin [get_full_name $pin]"
+        continue
+      }
+      if {[get_full_name $inner] eq [get_full_name $net]} {
+        continue
+      }
+      lappend found {*}[net_loads $inner]
+    } elseif {[llength [get_property $pin clocks]]} {
+      incr ::crossing_clock_pins
+    } else {
+      lappend found $pin
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+# the leaf pins that stand for a tile pin's crossing
+proc crossing_loads {hpin direction} {
+  if {$direction eq "into"} {
+    set net [get_nets -quiet [get_full_name $hpin]]
+  } else {
+    set net [get_nets -quiet -of_objects $hpin]
+  }
+  if {![llength $net]} {
+    fail "no net [expr {$direction eq {into} ? {inside} : {outside}}] the tile pin [get_full_name $hpin]"
+    return {}
+  }
+  return [net_loads $net]
+}
+
 section crossings
 say "tile pins: [llength $tile_inputs] inputs, [llength $tile_outputs] outputs"
-foreach {check side} {setup max hold min} {
-  foreach {direction pins} [list into $tile_inputs "out of" $tile_outputs] {
-    set ranked {}
-    foreach path [find_timing_paths -path_delay $side -through $pins \
-        -group_path_count $path_count -endpoint_path_count 1] {
-      lappend ranked [list [get_property $path slack] $path]
+foreach direction {into "out of"} {
+  set loads {}
+  set crossing_clock_pins 0
+  foreach hpin [expr {$direction eq "into" ? $tile_inputs : $tile_outputs}] {
+    foreach load [crossing_loads $hpin $direction] {
+      dict set loads [get_full_name $load] $load
     }
-    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$path_count - 1}]]
-    say "$check, $direction the tiles: [llength $ranked] worst paths"
-    foreach entry $ranked {
-      lassign $entry slack path
+  }
+  set crossing_loads($direction) [dict values $loads]
+  say "$direction the tiles: [dict size $loads] leaf loads, and $crossing_clock_pins clock tree pins left out"
+  if {![dict size $loads]} {
+    fail "no leaf load found $direction the tiles"
+  }
+}
+# pin slacks without CRPR, worst first, constrained pins only
+set crpr [sta::crpr_enabled]
+sta::set_crpr_enabled 0
+foreach {check property} {setup slack_max hold slack_min} {
+  foreach direction {into "out of"} {
+    set pins {}
+    foreach load $crossing_loads($direction) {
+      set slack [get_property $load $property]
+      if {[string is double -strict $slack]} {
+        lappend pins [list $slack $load]
+      }
+    }
+    set bounds($check,$direction) [lsort -real -index 0 $pins]
+  }
+}
+sta::set_crpr_enabled $crpr
+say "CRPR [expr {$crpr ? {on} : {off}}] for the paths, off for the pins' bounds"
+foreach {check side} {setup max hold min} {
+  foreach direction {into "out of"} {
+    set pins $bounds($check,$direction)
+    set ranked {}
+    set worst ""
+    set index 0
+    foreach entry $pins {
+      lassign $entry pin_slack load
+      if {[llength $ranked] >= $path_count && $worst ne "" && $pin_slack >= $worst} {
+        break
+      }
+      incr index
+      if {$index % 250 == 0} {
+        puts [format "flat_timing: %s, %s the tiles: %d pins reported, worst %.1f, next bound %.1f" \
+          $check $direction $index $worst $pin_slack]
+      }
+      set paths [find_timing_paths -path_delay $side -through $load \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        fail "$check: no path through [get_full_name $load], whose slack is $pin_slack"
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
       set start [get_property $path startpoint]
       set end [get_property $path endpoint]
       set clock [get_property $path endpoint_clock]
-      say [format "  %8.1f  %-10s %s (%s) -> %s (%s)" $slack \
+      set line [format "  %8.1f  %-10s %s (%s) -> %s (%s) through %s" $slack \
         [expr {[llength $clock] ? [get_name $clock] : "none"}] \
-        [get_full_name $start] [level $start] [get_full_name $end] [level $end]]
+        [get_full_name $start] [level $start] [get_full_name $end] [level $end] \
+        [get_full_name $load]]
+      if {$slack < $pin_slack - 0.05} {
+        fail [format "%s: the path through %s has slack %.1f, below the pin's bound %.1f" \
+          $check [get_full_name $load] $slack $pin_slack]
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      lappend ranked [list $slack $line]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$path_count - 1}]]
+    say "$check, $direction the tiles: [llength $pins] constrained leaf loads, $index reported, [llength $ranked] worst paths[expr {[llength $pins] ? [format {, bounds from %.1f} [lindex $pins 0 0]] : {}}]"
+    foreach entry $ranked {
+      say [lindex $entry 1]
     }
     set key [string map {" " _} ${check}_${direction}]
     if {[llength $ranked]} {
