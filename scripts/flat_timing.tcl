@@ -352,7 +352,18 @@ foreach {check property} {setup slack_max hold slack_min} {
     set bounds($check,$direction) [lsort -real -index 0 $pins]
   }
 }
+# With CRPR back on, the first path search did not end in 25 minutes
+# unless the arrivals were invalidated and timed again in full first
+# (flat-9), so they are, by reading every load's slack with CRPR.
 sta::set_crpr_enabled $crpr
+sta::arrivals_invalid
+foreach {check property} {setup slack_max hold slack_min} {
+  foreach direction {into "out of"} {
+    foreach load $crossing_loads($direction) {
+      get_property $load $property
+    }
+  }
+}
 say "CRPR [expr {$crpr ? {on} : {off}}] for the paths, off for the pins' bounds"
 foreach {check side} {setup max hold min} {
   foreach direction {into "out of"} {

@@ -86,6 +86,7 @@ set stand_crpr 1
 namespace eval sta {}
 proc sta::crpr_enabled {} { return $::stand_crpr }
 proc sta::set_crpr_enabled {enabled} { set ::stand_crpr $enabled }
+proc sta::arrivals_invalid {} {}
 proc say {text} { puts $text }
 proc section {name} { puts "== $name" }
 proc figure {name value} { puts "figure $name $value" }
