@@ -314,3 +314,13 @@ and fix of each run that decided something.
      - not run
      - not run
      - not read
+   * - ``flat-9``
+     - top
+     - flat timing on layout e9: met in every mode and corner, every
+       loaded net annotated
+     - +7.7 (func, all paths); 0.0 (shift, latch borrow)
+     - 0
+     - +8.3 (func, FF)
+     - not run
+     - not run
+     - not read
