@@ -1,7 +1,7 @@
 # The crossings section of the flat timing script, run in tclsh on a small
 # stand-in design of two tiles, with stand-in procedures for the timer's
 # commands. The section's text is taken from the script itself, between its
-# opening comment and the registers section.
+# opening comment and the registers section, and so is its procedure level.
 #
 # Usage: tclsh flat_crossings.tcl <flat timing script> <case>
 # Prints each failure as "FAILED: ..." and each figure as "figure ...".
@@ -91,15 +91,6 @@ proc say {text} { puts $text }
 proc section {name} { puts "== $name" }
 proc figure {name value} { puts "figure $name $value" }
 proc fail {reason} { lappend ::failures $reason; puts "FAILED: $reason" }
-proc level {pin} {
-  set name [get_full_name $pin]
-  foreach tile $::tile_names {
-    if {[string match $tile/* $name]} {
-      return $tile
-    }
-  }
-  return top
-}
 
 # stand-ins for the timer's commands, on objects named kind:name
 proc get_full_name {object} { return [string range $object 2 end] }
@@ -197,10 +188,16 @@ proc find_timing_paths {args} {
   return {}
 }
 
-# the section's text, from the script
+# the section's text, and the script's own procedure that names a pin's
+# tile, from the script
 set channel [open $script]
 set text [read $channel]
 close $channel
+if {![regexp -lineanchor {^proc level \{pin\} \{\n.*?\n\}\n} $text level_proc]} {
+  puts "the procedure level was not found in $script"
+  exit 2
+}
+eval $level_proc
 set begin [string first "# Time the paths that cross a tile's edge" $text]
 set end [string first "# Time the paths that start and end at registers" $text]
 if {$begin < 0 || $end < $begin} {
