@@ -5,7 +5,8 @@ module prs_clock_divider (
   input  logic reset_n,
   input  logic test_mode,
   output logic clock_out,
-  output logic pin_out
+  output logic pin_out,
+  output logic level_out
 );
 
   logic divided;
@@ -25,6 +26,14 @@ module prs_clock_divider (
   BUFx4_ASAP7_75t_R u_cell (
     .A (divided),
     .Y (clock_out)
+  );
+
+  // The divided clock's level as data, for logic on the core clock that must
+  // know whether its next edge is a rising edge of the divided clock (it is
+  // while the level is low)
+  BUFx2_ASAP7_75t_R u_level (
+    .A (divided),
+    .Y (level_out)
   );
 
   INVx1_ASAP7_75t_R u_test_inverter (

@@ -1,6 +1,9 @@
 // Reset synchronizer
 
-module prs_reset_synchronizer (
+module prs_reset_synchronizer #(
+  // 0: the output asserts at once; 1: at a clock edge
+  parameter bit AssertAtEdge = 1'b0
+) (
   input  logic clock,
   input  logic reset_in_n,
   input  logic test_mode,
@@ -31,15 +34,42 @@ module prs_reset_synchronizer (
     .Y (clear_n)
   );
 
-  (* async_reg = "true" *) logic [1:0] stages;
+  // The synchronized reset, before the test-mode bypass
+  logic synchronized_n;
 
-  // Assert at once, release on the second clock edge
-  always_ff @(posedge clock or negedge clear_n) begin
-    if (!clear_n) begin
-      stages <= 2'b00;
-    end else begin
-      stages <= {stages[0], 1'b1};
+  if (AssertAtEdge) begin : g_at_edge
+    // The pin clears the first stage at once. The second is a plain flop, so
+    // the output asserts at the clock edge after the pin falls and releases
+    // on the second edge after it rises, and a flop that takes it at its D
+    // pin never sees it change within a cycle.
+    (* async_reg = "true" *) logic [1:0] stages;
+
+    always_ff @(posedge clock or negedge clear_n) begin
+      if (!clear_n) begin
+        stages[0] <= 1'b0;
+      end else begin
+        stages[0] <= 1'b1;
+      end
     end
+
+    always_ff @(posedge clock) begin
+      stages[1] <= stages[0];
+    end
+
+    assign synchronized_n = stages[1];
+  end else begin : g_at_once
+    // Assert at once, release on the second clock edge
+    (* async_reg = "true" *) logic [1:0] stages;
+
+    always_ff @(posedge clock or negedge clear_n) begin
+      if (!clear_n) begin
+        stages <= 2'b00;
+      end else begin
+        stages <= {stages[0], 1'b1};
+      end
+    end
+
+    assign synchronized_n = stages[1];
   end
 
   // Let the tester drive the reset straight from the pin. The bypass is one
@@ -48,7 +78,7 @@ module prs_reset_synchronizer (
   AO22x2_ASAP7_75t_R u_bypass (
     .A1 (reset_in_n),
     .A2 (test_mode_buffered),
-    .B1 (stages[1]),
+    .B1 (synchronized_n),
     .B2 (test_mode_inverted),
     .Y  (reset_out_n)
   );

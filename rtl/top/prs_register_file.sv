@@ -5,6 +5,9 @@ module prs_register_file #(
 ) (
   input  logic              clock,
   input  logic              reset_n,
+  // The AXI clock's level: while it is low, the next core edge is a rising
+  // edge of the AXI clock
+  input  logic              axi_clock_level,
 
   input  logic              request,
   input  logic              request_write,
@@ -47,6 +50,8 @@ module prs_register_file #(
   } step_t;
 
   step_t step;
+  step_t step_next;
+  logic  request_synchronized;
   logic  request_seen;
 
   logic [2:0]       read_tile;
@@ -149,9 +154,10 @@ module prs_register_file #(
     end
   end
 
-  // Step through one access. The request is sampled by one flop, and the
-  // sequence restarts after a core reset, so a transfer that the AXI side holds
-  // acts on the state that the reset left.
+  // Step through one access. The request drops as soon as the AXI reset
+  // asserts, at any time in the cycle, so it passes a synchronizing flop
+  // before anything uses it. The sequence restarts after a core reset, so a
+  // transfer that the AXI side holds acts on the state that the reset left.
   logic start;
   logic write_accepted;
   logic read_accepted;
@@ -162,44 +168,45 @@ module prs_register_file #(
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
+      request_synchronized <= 1'b0;
       request_seen <= 1'b0;
     end else begin
-      request_seen <= request;
+      request_synchronized <= request;
+      request_seen <= request_synchronized;
     end
+  end
+
+  always_comb begin
+    case (step)
+      STEP_IDLE: step_next = request_seen ? STEP_ISSUE : STEP_IDLE;
+      STEP_ISSUE: step_next = STEP_TILE;
+      STEP_TILE: step_next = STEP_SPINE;
+      STEP_SPINE: step_next = STEP_WAIT;
+      STEP_WAIT: step_next = STEP_DONE;
+      default: step_next = request_seen ? STEP_DONE : STEP_IDLE;
+    endcase
   end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       step <= STEP_IDLE;
     end else begin
-      case (step)
-        STEP_IDLE: begin
-          if (request_seen) begin
-            step <= STEP_ISSUE;
-          end
-        end
-        STEP_ISSUE: begin
-          step <= STEP_TILE;
-        end
-        STEP_TILE: begin
-          step <= STEP_SPINE;
-        end
-        STEP_SPINE: begin
-          step <= STEP_WAIT;
-        end
-        STEP_WAIT: begin
-          step <= STEP_DONE;
-        end
-        default: begin
-          if (!request_seen) begin
-            step <= STEP_IDLE;
-          end
-        end
-      endcase
+      step <= step_next;
     end
   end
 
-  assign response_done = (step == STEP_DONE);
+  // Tell the AXI side that the access is done. The flop changes only at core
+  // edges at which the AXI clock falls, so that at each rising AXI edge it
+  // holds the value of the edge before, whatever the order in which the two
+  // clocks' flops take that edge. The error and the read word are loaded
+  // before the step reaches its end and stay there while it lasts.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      response_done <= 1'b0;
+    end else if (axi_clock_level) begin
+      response_done <= (step_next == STEP_DONE);
+    end
+  end
 
   // Write the top's own registers
   always_ff @(posedge clock) begin

@@ -95,10 +95,12 @@ module prs_top (
     .clock_out (column_clock[3])
   );
 
-  // Core reset
+  // Core reset, asserted and released at core clock edges
   logic core_reset_n;
 
-  prs_reset_synchronizer u_core_reset_synchronizer (
+  prs_reset_synchronizer #(
+    .AssertAtEdge (1'b1)
+  ) u_core_reset_synchronizer (
     .clock       (core_clock),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
@@ -107,6 +109,7 @@ module prs_top (
 
   // AXI clock, divided from the core clock
   logic divided_clock;
+  logic divided_level;
   logic axi_clock;
 
   prs_clock_divider u_clock_divider (
@@ -114,7 +117,8 @@ module prs_top (
     .reset_n   (core_reset_n),
     .test_mode (test_mode),
     .clock_out (divided_clock),
-    .pin_out   (axi_clk_out)
+    .pin_out   (axi_clk_out),
+    .level_out (divided_level)
   );
 
   prs_clock_mux u_axi_clock_mux (
@@ -238,6 +242,7 @@ module prs_top (
   prs_register_file u_register_file (
     .clock                  (core_clock),
     .reset_n                (core_reset_n),
+    .axi_clock_level        (divided_level),
     .request                (request),
     .request_write          (request_write),
     .request_address        (request_address),
