@@ -176,15 +176,20 @@ module prs_register_file #(
     end
   end
 
+  // Step on while the request stands. An access whose request an AXI reset
+  // took away ends at once, so that its done flag cannot answer the port's
+  // next transfer.
   always_comb begin
     case (step)
-      STEP_IDLE: step_next = request_seen ? STEP_ISSUE : STEP_IDLE;
+      STEP_IDLE: step_next = STEP_ISSUE;
       STEP_ISSUE: step_next = STEP_TILE;
       STEP_TILE: step_next = STEP_SPINE;
       STEP_SPINE: step_next = STEP_WAIT;
-      STEP_WAIT: step_next = STEP_DONE;
-      default: step_next = request_seen ? STEP_DONE : STEP_IDLE;
+      default: step_next = STEP_DONE;
     endcase
+    if (!request_seen) begin
+      step_next = STEP_IDLE;
+    end
   end
 
   always_ff @(posedge clock) begin
