@@ -79,6 +79,7 @@
       "+test=framing",
       "+test=sync",
       "+test=resets",
+      "+test=pulses",
       "+test=axi",
       "+test=program_a",
       "+test=program_b",

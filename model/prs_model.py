@@ -414,6 +414,10 @@ class Chip:
         self.pending: Dict[int, Vector] = {}
         self.last_start: Optional[int] = None
 
+    def resetting(self) -> bool:
+        """Whether the core takes the reset at the edge that ends the next step."""
+        return self.hold > 0
+
     def idle(self, cycle: int) -> bool:
         """STATUS.idle in a cycle: enable clear and no header accepted in the 24 cycles before it."""
         if self.enable:
@@ -497,13 +501,15 @@ class Chip:
         drops = [0] * STREAMS
         starts = []
 
-        # hold the core in reset for two edges after the pin rises
+        # The core takes the reset from the second edge after the pin falls
+        # until the second edge after it rises, and runs as usual at the first.
+        resetting = self.resetting()
         if not rst_n:
-            self.core_reset()
             self.hold = 2
-            return StepResult(vector, accepts, drops)
-        if self.hold:
+        elif resetting:
             self.hold -= 1
+        if resetting:
+            self.core_reset()
             return StepResult(vector, accepts, drops)
 
         if sync:

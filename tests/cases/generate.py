@@ -4,6 +4,7 @@
 import argparse
 import random
 import sys
+from copy import deepcopy
 from dataclasses import dataclass, field, replace
 from pathlib import Path
 from typing import Dict, List, Optional, Tuple
@@ -29,6 +30,13 @@ import programs  # noqa: E402
 # before the address, before the data and before the response is taken (191:168), and the flags
 # first (167), busy (166), abortable (165) and settled (164). A read across a core reset expects bits
 # 127:96 when its response comes after the reset.
+#
+# A transfer with a reset pulse carries the pin in bit 162 (1 for s_axi_aresetn), and the pulse's start
+# in whole clk cycles after the handshake edge (95:88) and thousandths of a cycle (87:72), and its length
+# in thousandths of a cycle (71:56). A pulsed read expects bits 231:200 when it acts after a core reset
+# and bits 127:96 when its response comes before it. A read in the pulsed mode expects bits 231:200 when
+# the pulsed transfer went through, acting after a core reset or taken before an AXI reset, and bits
+# 127:96 otherwise.
 OP_CYCLE = 0
 OP_WRITE = 1
 OP_READ = 2
@@ -40,11 +48,14 @@ OP_SHIFT = 8
 OP_WAIT_IDLE = 9
 OP_POLL_IDLE = 10
 OP_FREEZE = 11
+OP_PULSE_WRITE = 12
+OP_PULSE_READ = 13
 OP_END = 15
 
 MODE_EXACT = 0
 MODE_COUNTER = 1
 MODE_RESPONSE = 2
+MODE_PULSED = 3
 
 TRACE_DEPTH = 32768
 HEADER_DEPTH = 4096
@@ -115,13 +126,19 @@ class Trace:
 
     def operation(self, op: int, address: int, data: int = 0, strobe: int = 0xF, response: int = m.OKAY,
                   mode: int = MODE_EXACT, delays: Optional[tuple] = None, first: bool = False, busy: bool = False,
-                  abortable: bool = False, settled: bool = False, after: int = 0):
+                  abortable: bool = False, settled: bool = False, after: int = 0,
+                  pulse: Optional[Tuple[bool, int, int, int]] = None):
         if delays is None:
             delays = tuple(self.random.choice([0, 0, 0, 1, 2, 5]) for _ in range(3))
         word = op << 252 | (address & 0xFFFF) << 232 | (data & 0xFFFFFFFF) << 200 | (strobe & 0xF) << 196 \
             | (response & 3) << 194 | (mode & 3) << 192 | (delays[0] & 0xFF) << 184 | (delays[1] & 0xFF) << 176 \
             | (delays[2] & 0xFF) << 168 | int(first) << 167 | int(busy) << 166 | int(abortable) << 165 \
             | int(settled) << 164 | (after & 0xFFFFFFFF) << 96
+        if pulse is not None:
+            axi, delay, offset, length = pulse
+            if not 0 < offset < 1000 or offset == 500:
+                raise ValueError(f"pulse offset {offset} meets a clk edge")
+            word |= int(axi) << 162 | (delay & 0xFF) << 88 | (offset & 0xFFFF) << 72 | (length & 0xFFFF) << 56
         self.lines.append(word)
         self.unsettled = True
 
@@ -186,6 +203,57 @@ class Trace:
         _, after = after_chip.read(address)
         self.operation(OP_CROSS_READ, address, before, response=response, delays=(0, 0, 0), after=after)
         self._after_cross_reset()
+
+    def pulsed_write(self, address: int, data: int, pulse: Tuple[bool, int, int, int], readback: List[int]):
+        """Write with a reset pulse after its handshake, then read back what either outcome leaves."""
+        self.barrier()
+        axi = pulse[0]
+        through = deepcopy(self.chip)
+        other = deepcopy(self.chip)
+        if axi:
+            response = through.write(address, data, 0xF, self.idle)
+        else:
+            through.core_reset()
+            response = through.write(address, data)
+            if other.write(address, data, 0xF, self.idle) != response:
+                raise ValueError(f"{self.name}: write {address:04x} answers differently across a core reset")
+            other.core_reset()
+        self.operation(OP_PULSE_WRITE, address, data, response=response, delays=(0, 0, 0), abortable=True,
+                       pulse=pulse)
+        # The pipe is idle at once after a core reset, unless the write set CTRL.enable.
+        self.chip = through
+        if not axi:
+            self.chip.hold = 0
+            self.idle = not self.chip.enable
+        for target in readback:
+            read_response, value = through.read(target, self.idle)
+            other_response, other_value = other.read(target, self.idle)
+            if read_response != other_response or value is None or other_value is None:
+                raise ValueError(f"{self.name}: read back of {target:04x} after a pulse is not known")
+            self.operation(OP_READ, target, value, response=read_response, mode=MODE_PULSED, delays=(0, 0, 0),
+                           after=other_value)
+        self.barrier()
+
+    def pulsed_read(self, address: int, pulse: Tuple[bool, int, int, int], following: List[int] = ()):
+        """Read with a reset pulse after its handshake, and then at once the registers that follow."""
+        self.barrier()
+        response, before = self.chip.read(address, self.idle)
+        after = before
+        if not pulse[0]:
+            reset_chip = deepcopy(self.chip)
+            reset_chip.core_reset()
+            after_response, after = reset_chip.read(address)
+            if after_response != response:
+                raise ValueError(f"{self.name}: read {address:04x} answers differently across a core reset")
+        self.operation(OP_PULSE_READ, address, after, response=response, delays=(0, 0, 0), abortable=True,
+                       after=before, pulse=pulse)
+        if not pulse[0]:
+            self.chip.core_reset()
+            self.chip.hold = 0
+            self.idle = True
+        for target in following:
+            self.read(target, delays=(0, 0, 0))
+        self.barrier()
 
     def _after_cross_reset(self):
         self.chip.core_reset()
@@ -278,7 +346,7 @@ class Trace:
                                 self.headers[beat.header][16 * beat.index:16 * beat.index + 16]
                                 if self.headers else bytes(16)) for beat in beats]
         closed_before = len(self.chip.closed)
-        if not self.rst_n:
+        if self.chip.resetting():
             for when in self.chip.pending:
                 if when != self.cycle:
                     self.lines[self.cycle_lines[when - m.LATENCY]] &= ~(1 << 200)
@@ -975,6 +1043,103 @@ def run_resets(directory: Path):
     trace.finish(directory)
 
 
+def run_pulses(directory: Path):
+    trace = Trace("pulses", 20)
+    trace.power_up()
+    configure_reference(trace, profiles=[])
+    trace.wait_idle()
+    core_reset_sweep(trace)
+    trace.wait_idle()
+    axi_reset_sweep(trace)
+    trace.finish(directory)
+
+
+# Reset pulses start in whole clk cycles after a transfer's handshake edge and in thousandths of a cycle
+# spread over it, apart from the edges themselves, and last from a part of a cycle to several cycles.
+PULSE_DELAYS = range(10)
+PULSE_OFFSETS = [10, 120, 230, 340, 450, 560, 670, 780, 890, 990]
+PULSE_LENGTHS = [300, 1700, 4400]
+SWEEP_PROFILE = 50
+
+
+def pulses(axi: bool):
+    index = 0
+    for delay in PULSE_DELAYS:
+        for step, offset in enumerate(PULSE_OFFSETS):
+            yield index, (axi, delay, offset, PULSE_LENGTHS[(step + delay) % len(PULSE_LENGTHS)])
+            index += 1
+
+
+def fill_staging(trace: Trace, words: List[int]):
+    for word, value in enumerate(words):
+        trace.write(m.mask_addr(SWEEP_PROFILE, word), value, delays=(0, 0, 0))
+
+
+def core_reset_sweep(trace: Trace):
+    """Core reset pulses from the handshake of a write or a read until after its response.
+
+    A write acts either before the reset, which then clears what the reset covers, or after it on the state
+    that the reset left, and the bench tells which from the response. The mask row shows the staging
+    register that the write found.
+    """
+    rng = trace.random
+    row = [m.mask_addr(SWEEP_PROFILE, word) for word in range(8)]
+    for index, pulse in pulses(False):
+        kind = index % 6
+        if kind == 0:
+            trace.pulsed_write(m.ADDR_READ_TILE, 1 + index % 7, pulse, [m.ADDR_READ_TILE])
+        elif kind == 1:
+            trace.write(m.ADDR_CTRL, 1, delays=(0, 0, 0))
+            trace.pulsed_read(m.ADDR_CTRL, pulse)
+        elif kind == 2:
+            trace.pulsed_write(m.ADDR_PARSE_START, rng.randrange(1, 1 << 16), pulse, [m.ADDR_PARSE_START])
+        elif kind == 3:
+            address = m.tcam_addr(rng.randrange(m.TCAM_ENTRIES), 2)
+            trace.pulsed_write(address, 0x100 | rng.randrange(256), pulse, [address])
+        elif kind == 4:
+            trace.write(m.ADDR_READ_TILE, 1 + index % 7, delays=(0, 0, 0))
+            trace.pulsed_read(m.ADDR_READ_TILE, pulse)
+        else:
+            fill_staging(trace, [rng.randrange(1, 1 << 32) for _ in range(7)])
+            trace.pulsed_write(row[7], rng.randrange(1 << 32), pulse, row)
+
+
+def axi_reset_sweep(trace: Trace):
+    """AXI reset pulses from the handshake of a write or a read until after its response.
+
+    A dropped write takes effect whole or not at all, so the old and new values differ in every bit, and a
+    dropped mask row write changes all eight words or none. The read after each pulse is the first transfer
+    that the port takes after its reset.
+    """
+    rng = trace.random
+    row = [m.mask_addr(SWEEP_PROFILE, word) for word in range(8)]
+    for index, pulse in pulses(True):
+        kind = (index + pulse[1]) % 5
+        if kind == 0:
+            address = m.tcam_addr(rng.randrange(m.TCAM_ENTRIES), rng.choice([0, 1]))
+            old = rng.randrange(1 << 32)
+            trace.write(address, old, delays=(0, 0, 0))
+            trace.pulsed_write(address, ~old & 0xFFFFFFFF, pulse, [address])
+        elif kind == 1:
+            old = rng.randrange(1 << 16)
+            trace.write(m.ADDR_PARSE_START, old, delays=(0, 0, 0))
+            trace.pulsed_write(m.ADDR_PARSE_START, ~old & 0xFFFF, pulse, [m.ADDR_PARSE_START])
+        elif kind == 2:
+            address = m.field_map_addr(rng.randrange(m.CONTAINERS))
+            old = m.FieldMapEntry.from_word(rng.randrange(1 << 32)).word()
+            trace.write(address, old, delays=(0, 0, 0))
+            trace.pulsed_write(address, m.FieldMapEntry.from_word(~old).word(), pulse, [address])
+        elif kind == 3:
+            trace.pulsed_read(m.ADDR_ID, pulse, [m.tcam_addr(rng.randrange(m.TCAM_ENTRIES), 3)])
+        else:
+            staging = [rng.randrange(1 << 32) for _ in range(7)]
+            fill_staging(trace, staging)
+            old = rng.randrange(1 << 32)
+            trace.write(row[7], old, delays=(0, 0, 0))
+            fill_staging(trace, [~value & 0xFFFFFFFF for value in staging])
+            trace.pulsed_write(row[7], ~old & 0xFFFFFFFF, pulse, row)
+
+
 # beyond the map, TCAM entries 16 and up, and addresses that are not 4-byte aligned
 UNMAPPED = [0x0014, 0x0018, 0x00FC, 0x0140, 0x0800, 0x0FFC, 0x1100, 0x1104, 0x1140, 0x1180, 0x11FC, 0x1200,
             0x1FFC, 0x2060, 0x2080, 0x20FC, 0x3000, 0x4800, 0x4FFC, 0x8000, 0xFFFC,
@@ -1513,6 +1678,7 @@ RUNS = {
     "framing": run_framing,
     "sync": run_sync,
     "resets": run_resets,
+    "pulses": run_pulses,
     "axi": run_axi,
     "program_a": lambda directory: run_random(directory, "program_a", 101, [field_walk]),
     "program_b": lambda directory: run_random(directory, "program_b", 202, [tcam_walk, range_walk]),
