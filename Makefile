@@ -131,6 +131,7 @@ clean-tile:
 
 include flow/prs_top/prs_top.mk
 include tests/scan/scan.mk
+include tests/crossings/crossings.mk
 include scripts/handoff.mk
 
 # CI: checks of the placed tile, its proof against the RTL and the targets
