@@ -61,13 +61,16 @@ set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 
 # Core reset
 # Bound rst_n to one core period and drop its hold check, because the pin is
-# asynchronous and only reaches the clear pins of its synchronizer.
+# asynchronous. It reaches only the clear pin of its synchronizer's first
+# stage, whose output a plain flop takes at the next clock edge.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # AXI reset
 # Bound s_axi_aresetn to one AXI period and drop its hold check, because the
-# pin is asynchronous and only reaches the clear pins of its synchronizer.
+# pin is asynchronous. It clears its synchronizer's stages at once, and their
+# output drops the AXI handshake outputs and the request to the register
+# file, which takes the request through a synchronizing flop on clk.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 

@@ -74,15 +74,17 @@ testbench (``+test=NAME``); run names refer to records in ``runs/``.
    * - R9
      - The AXI flops had no test clock in shift and capture.
      - serious
-     - A test mux after the divider selects ``shift_clk0``; the divider's flop
-       is held by ``test_mode`` and kept out of the chains.
+     - A test mux after the divider selects ``shift_clk0``; each test clock
+       pulse in test mode clears the divider's flop, which is kept out of the
+       chains.
      - Shift and capture timing with no unclocked register
    * - R10
      - A core reset between a write's handshake and its response cleared
        ``BVALID``, and the master waited for ever.
      - serious
      - The core reset does not reset the AXI domain and stops its clock low;
-       the transfer completes after the reset.
+       the response comes after the reset, and a transfer whose response was
+       not raised before the reset acts after it.
      - ``resets``
    * - R11
      - A header without an end dropped the next good header in its slot.
@@ -241,3 +243,38 @@ Their rows follow.
        groups from the flow's constraint file.
      - ``route-top-5`` e9; hold in the capture mode at FF in the top's
        sign-off (``signoff-top-8``: +7.9 ps; ``release-1.0``)
+   * - P10
+     - The core reset's synchronizer cleared both stages from the pin, so the
+       reset that the divider, the mask table access flops and the program
+       writes take at their D pins fell at any time in the cycle: a fall in
+       a flop's setup window could give ``axi_clk`` a runt edge or write a
+       row or program word at a partly cleared address, which no reset
+       repairs.
+     - serious
+     - The pin clears only the first stage, and a plain second stage asserts
+       the core reset at the next clock edge.
+     - ``make crossings-sim`` (the reset at those D pins changes only at
+       ``clk`` edges while ``rst_n`` falls at 100 points of the cycle);
+       ``pulses``
+   * - P11
+     - The register file's request flop took the AXI side's request, which
+       the AXI reset drops at once, and fed it through logic of different
+       depths to the program and mask table writes, so a reset near a core
+       edge could make a partial write.
+     - serious
+     - The request passes a synchronizing flop before anything uses it, and
+       an access whose request drops ends at once, so that its done flag
+       cannot answer the next transfer.
+     - ``make crossings-sim``; ``pulses`` (a write that an AXI reset drops
+       lands whole or not at all, and the next transfer gets its own
+       response)
+   * - P12
+     - In RTL simulation the AXI flops, clocked from the divider's flop, took
+       the register file's done flag in the same time step as the core flops
+       changed it, one AXI cycle earlier than the netlist and the silicon.
+     - moderate
+     - The done flag changes only at the core edges at which the AXI clock
+       falls.
+     - Every run's response timing check: four AXI edges from the handshake
+       to the response, on the RTL and, in the sign-off command's gate-level
+       runs, on both netlists

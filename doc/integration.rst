@@ -193,8 +193,9 @@ Clocks and resets
        ``test_mode`` high.
    * - ``rst_n``
      - in
-     - Core reset, active low. It is asserted asynchronously and released by
-       a two-flop synchronizer on ``clk``.
+     - Core reset, active low. It is asserted asynchronously, and a two-flop
+       synchronizer on ``clk`` takes it into the core at the second clock
+       edge after it falls and releases it two edges after it rises.
    * - ``s_axi_aresetn``
      - in
      - AXI reset, active low. It is asserted asynchronously and released by a
@@ -332,58 +333,9 @@ driven by a ``BUFx4_ASAP7_75t_R`` and every output with a load of 10 fF, so
 use a driver no weaker than that and keep each output's load at or below
 10 fF.
 
-.. list-table:: Timing figures (worst slack, ps)
-   :header-rows: 1
-   :widths: 30 12 12 12 12 22
-
-   * - Level and mode
-     - Setup SS
-     - Hold SS
-     - Setup FF
-     - Hold FF
-     - Run
-   * - Top, func
-     - +12.1 (``hdr_start[6]``)
-     - +38.8
-     - +177.5 (SRAM read, estimate)
-     - +9.8
-     - ``release-1.0``
-   * - Top, shift
-     - 0.0 (lockup latches borrowing)
-     - +38.8
-     - +456.7
-     - +9.8
-     - ``release-1.0``
-   * - Top, capture
-     - +1,468.9
-     - +21.2
-     - +2,233.0
-     - -0.7 (4 ends from tile 3 into the collector; open)
-     - ``release-1.0``
-   * - Top, output hold, every mode
-     -
-     - +113.0 (shift)
-     -
-     - +52.1 (capture, ``s_axi_wready``)
-     - ``release-1.0``
-   * - Top, flat across the tiles, every mode
-     - 0.0
-     -
-     -
-     - +5.0 (func, ``hdr_data[10]``)
-     - ``flat-7``
-   * - Tile, func
-     - +15.7
-     -
-     -
-     - +7.7 (every mode)
-     - ``signoff-tile-6``
-   * - Tile, shift and capture
-     - +3,615.7 and +3,372.2
-     -
-     -
-     -
-     - ``signoff-tile-6``
+The worst slack of each level in each mode and corner, with flat timing
+across the tiles, is given under Results in *Wentletrap-PRS*, the project's
+README, for the release run that it names.
 
 The header inputs have the least hold margin, because their budget lets
 your data change right at the clock edge of the block's reference. Time your
@@ -405,11 +357,13 @@ Test hookup
      - Test clock, 5 ns period. It drives all four shift phases.
    * - ``test_mode``
      - in
-     - High for the whole test, low in functional mode, and never changed
-       while a clock runs. It selects the test clocks for every flop.
+     - High for the whole test and low in functional mode. Change it only
+       while ``clk`` and ``test_clk`` are both stopped low, because the clock
+       muxes are plain gates. It selects the test clocks for every flop.
    * - ``scan_en``
      - in
-     - High to shift, low to capture.
+     - High to shift, low to capture. Hold it low while ``test_mode`` is
+       low, because every scan flop takes its shift enable from this pin.
    * - ``scan_in[152:0]``, ``scan_out[152:0]``
      - in, out
      - One pair for each chain. Chains 0 to 143 pass through tile

@@ -40,7 +40,8 @@ Top ports
      - in
      - south
      - Core reset, active low, asynchronous assertion. It is synchronized
-       to ``clk`` and released two edges after the pin rises.
+       to ``clk``: the core takes it at the second rising edge after the pin
+       falls and is released two edges after the pin rises (see `Resets`_).
    * - ``hdr_sync``
      - in
      - west
@@ -110,9 +111,10 @@ Top ports
      - south
      - The AXI clock, ``clk`` divided by two. The AXI ports are timed
        against this pin. It stays low while the core is in reset, and is
-       low as long as ``test_mode`` is high. The divider keeps its level
-       while ``test_clk`` is quiet, so after test mode the clock goes on
-       from the level that it had when test mode was entered.
+       low as long as ``test_mode`` is high. Each ``test_clk`` pulse in test
+       mode clears the divider, so after a test with a pulse the clock goes
+       on from low. Without a pulse the divider keeps the level that it had
+       when test mode was entered.
    * - ``test_clk``
      - in
      - south
@@ -120,18 +122,24 @@ Top ports
    * - ``test_mode``
      - in
      - south
-     - Selects the test clocks for every flop. Static in each mode.
+     - Selects the test clocks for every flop. Change it only while
+       ``clk`` and ``test_clk`` are both stopped low, because the clock
+       muxes are plain gates. A visit without a ``test_clk`` pulse then
+       changes no core state.
    * - ``scan_en``
      - in
      - south
-     - Shift enable of the scan chains.
+     - Shift enable of the scan chains. Hold it low while ``test_mode`` is
+       low, because every scan flop takes its shift enable from this pin.
    * - ``scan_in[152:0]``, ``scan_out[152:0]``
      - in, out
      - south
      - Scan chains 0 to 143 pass through tile ``k = chain div 18``, by the
        head, transit and tail flops and lockup latches that the RTL holds;
        chains 144 to 152 hold the top's own flops, stitched after
-       synthesis, and the RTL ties their ``scan_out`` low.
+       synthesis, and the RTL ties their ``scan_out`` low. In the RTL the
+       tiles' chains are not stitched either, so ``scan_out[143:0]`` is a
+       constant 1 once the tail flops have been clocked.
 
 AXI4-Lite is the only port that runs on the divided clock. Every AXI input is
 sampled, and every AXI output changes, on the rising edge of ``axi_clk_out``.
@@ -305,7 +313,9 @@ Every register is 32 bits wide at a 4-byte aligned address. A write must
 have ``s_axi_wstrb`` of ``4'b1111``. The pipe is idle (``STATUS.idle``)
 when ``CTRL.enable`` is clear and no header has been accepted in the last 24
 cycles, which is four cycles after the last vector has left. After a core
-reset the pipe is idle at once.
+reset the pipe is idle at once. A header enters its stream's counter one
+cycle after the clock edge that samples its closing or dropping beat.
+Reserved bits read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +371,8 @@ reset the pipe is idle at once.
      - Word ``w`` (bits ``32w+31:32w``) of profile ``p``'s row.
 
 Writes of ``PARSE_START``, ``PARSE_TCAM`` and ``FIELD_MAP`` go to all eight
-tiles. Configuration bits that no reset clears are unknown until written.
+tiles. Configuration bits that no reset clears are unknown until written,
+and keep their value through both resets.
 
 ``PARSE_TCAM`` words:
 
@@ -403,7 +414,9 @@ tiles. Configuration bits that no reset clears are unknown until written.
 Mask table rows are written through a staging register: a write to words 0
 to 6 of any profile fills that word of the staging register, and a write to
 word 7 of profile ``p`` writes the staging words 0 to 6 with the new word 7
-into row ``p``. A read returns the word from the row in the SRAM.
+into row ``p``. The staging register resets to 0 with the core and keeps
+its words after a commit. A read returns the word from the row in the
+SRAM.
 
 Responses
 ~~~~~~~~~
@@ -411,7 +424,15 @@ Responses
 The port serves one transfer at a time. When a write (both address and data
 valid) and a read wait in the same cycle, the write is taken first, so the
 read returns the written value. Reads and writes of one register in
-different transfers take effect in the order of their handshakes.
+different transfers take effect in the order of their handshakes, and a
+write is ordered by the later of its address and data handshakes.
+
+A transfer that the port takes while it is idle raises ``s_axi_bvalid`` or
+``s_axi_rvalid`` at the fourth rising edge of ``axi_clk_out`` after the
+handshake that starts it: the later of the address and data handshakes of a
+write, or the address handshake of a read. A transfer sees ``STATUS`` and the
+counters as they stood in one cycle between that handshake and the edge that
+raises its response.
 
 .. list-table::
    :header-rows: 1
@@ -439,18 +460,29 @@ Resets
 
 ``rst_n`` resets the core domain: the pipeline, every tile, the counters,
 ``CTRL``, ``READ_TILE``, ``PARSE_START``, the TCAM valid bits, the field map
-enables and the mask staging register. The mask table SRAM keeps its contents. While the core
-is in reset, ``axi_clk_out`` is low and the AXI port makes no progress, and
-headers are dropped without being counted. A transfer that the AXI port
-accepted before a core reset completes after it, and acts on the state that
-the reset left: a write takes effect then, and a read returns the value after
-the reset.
+enables and the mask staging register. The mask table SRAM and the
+configuration bits that no reset clears keep their contents. The pin may fall
+at any time. The core runs on at the first rising edge of ``clk`` after it
+falls and takes the reset at the second, so that the reset reaches every flop
+at a clock edge. The reset ends two edges after the pin rises, and the core
+runs again from the next edge.
+
+While the core is in reset, ``axi_clk_out`` is low and the AXI port makes no
+progress, and headers are dropped without being counted. A transfer that the
+AXI port had accepted but not completed when a core reset came acts either
+before the reset or after it, on the state that the reset left, and its
+response completes once the AXI clock runs again. A transfer whose response
+was raised before the core took the reset acted before it. Any other acts
+after the reset: a write takes effect then, also where it took effect before
+as well, and a read returns the value after the reset.
 
 ``s_axi_aresetn`` resets only the AXI port: it drops any transfer in
-progress, and the ready and valid outputs go low. It asserts asynchronously,
-and the port leaves reset on the second rising edge of the AXI clock after
-the pin rises, so that a reset applied while the core reset stops the clock
-is still seen. Packet processing goes on with the program it has.
+progress, and the ready and valid outputs go low at once. A write that the
+reset drops takes effect whole or not at all, on the register that it
+addressed, and gives no response. The pin asserts asynchronously, and the
+port leaves reset on the second rising edge of the AXI clock after the pin
+rises, so that a reset applied while the core reset stops the clock is still
+seen. Packet processing goes on with the program it has.
 
 The AXI port accepts a transfer in the first cycle after either reset ends.
 After a core reset ``CTRL.enable`` is clear, so a header that starts in the

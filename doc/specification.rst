@@ -183,8 +183,10 @@ carry.
 The AXI4-Lite slave runs on the AXI clock and hands each transfer to the
 register file, which runs on the core clock. The register file writes the
 parse program and field map to all tiles over the ``cfg_*`` bus and reads them
-back from one tile. Because the two clocks are synchronous, the handover needs
-no synchronizer.
+back from one tile. Because the two clocks are synchronous, the transfer's
+address and data cross as ordinary timed paths. Only the request passes a
+synchronizing flop, because the AXI reset drops it at any time (see
+`Resets`_).
 
 Clocks
 ------
@@ -226,14 +228,19 @@ Clocks
 
 The AXI clock is synchronous to the core clock, so paths between them are
 timed as ordinary paths at 1.0 ns. The divider's flop has a synchronous reset
-from the synchronized core reset, so ``axi_clk`` stops low without a short
-pulse while the core is in reset.
+from the synchronized core reset, which changes only at clock edges, so
+``axi_clk`` stops low without a short pulse while the core is in reset. The
+register file's done flag to the AXI port is loaded only at the core edges at
+which ``axi_clk`` falls, with the divider's level as its enable, so that at
+each rising edge of ``axi_clk`` the AXI flops find it settled. Simulation
+then gives the same cycle as the netlist and the silicon, whatever order it
+runs the two clocks' flops in at a shared edge.
 
 In test mode a clock mux for each tile column, one for the top's core flops
 and the SRAM, and one after the divider for the AXI flops select the test
-clocks, so every flop has a test clock. The divider's own flop is held by
-``test_mode`` and is kept out of the scan chains, and ``test_mode`` gates its
-output low, so that ``axi_clk_out`` is a constant in the test modes. Tiles ``k`` and ``k+4`` run
+clocks, so every flop has a test clock. Each ``test_clk`` pulse in test mode
+clears the divider's own flop, which is kept out of the scan chains, and
+``test_mode`` gates its output low, so that ``axi_clk_out`` is a constant in the test modes. Tiles ``k`` and ``k+4`` run
 on ``shift_clk[k mod 4]``. The phase generator delays ``test_clk`` by one,
 two and three delay sections of 1.25 ns each at the slow corner (less at the
 typical and fast corners). While ``scan_en`` is low, a bypass mux in each
@@ -249,16 +256,28 @@ periods after it. The testbench asserts this rule.
 Resets
 ------
 
-``rst_n`` enters a synchronizer on ``clk`` with asynchronous assertion and
-gives the synchronous reset of the top's core flops and of every tile. In
-test mode the synchronizer is bypassed by the pin, and the pin no longer
-clears its stages, so that it is timed as data against the test clock only.
-The bypass is a single AND-OR cell in the RTL, so that in functional mode
-the pin reaches nothing but the stages' clear pins. ``s_axi_aresetn`` enters
-its own synchronizer on the AXI clock, also with asynchronous assertion. A
-core reset stops the AXI clock, so the AXI domain leaves reset only two AXI
-clock edges after both its pin has risen and the clock has restarted. This
-covers a power-up in which both resets rise together.
+``rst_n`` enters a synchronizer on ``clk`` whose first stage the pin clears
+at once and whose second stage is a plain flop. Its output is the synchronous
+reset of the top's core flops and of every tile. It asserts at the clock edge
+after the pin falls and releases at the second edge after the pin rises, so
+it changes only at clock edges. The divider, the mask table access flops and
+the program writes, whose effects outlive a reset, take it at their D pins
+and never see it change within a cycle. In test mode the synchronizer is
+bypassed by the pin, and the pin no longer clears the first stage, so that
+it is timed as data against the test clock only. The bypass is a single
+AND-OR cell in the RTL, so that in functional mode the pin reaches nothing
+but the first stage's clear pin.
+
+``s_axi_aresetn`` enters its own synchronizer on the AXI clock, whose two
+stages the pin clears at once, so that the reset acts while a core reset
+stops the AXI clock. Its output drops the port's handshake outputs and its
+request to the register file at once. The register file takes the request
+through a synchronizing flop on ``clk`` before anything uses it, so that a
+request that the reset drops at any point of the cycle starts an access
+whole or not at all. A core reset stops the AXI clock, so the AXI domain
+leaves reset only two AXI clock edges after both its pin has risen and the
+clock has restarted. This covers a power-up in which both resets rise
+together.
 
 Budgets
 -------

@@ -74,7 +74,7 @@ reason = "the port answers only OKAY (00) or SLVERR (10), so bit 0 of both respo
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, asserted at once and released by a two-flop synchronizer on the core clock"
+reason = "core reset pin, clearing the first stage of a two-flop synchronizer on the core clock whose plain second stage asserts and releases the core reset at clock edges"
 
 [[crossing]]
 scheme = "reset"
