@@ -324,3 +324,51 @@ and fix of each run that decided something.
      - not run
      - not run
      - not read
+   * - ``crossings-1``
+     - top
+     - RTL mends of the reset and AXI handover, bench and crossing check:
+       bench 16 of 16 items, crossing check PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+   * - ``route-top-6``
+     - top
+     - layout e10 of the mended RTL, detailed route
+     - -0.0 (flow's timer)
+     - 0
+     - +11.9 (flow's timer, FF)
+     - 376 (global route)
+     - 0
+     - 163,934 (die)
+   * - ``signoff-tile-7``
+     - tile
+     - sign-off, whole, under the release bars: PASS; shift-mode drop PASS
+     - +15.7
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 10,787 (die)
+   * - ``flat-10``
+     - top
+     - flat timing on layout e10: met in every mode and corner, every
+       loaded net annotated
+     - 0.0 (func and shift, latch borrow)
+     - 0
+     - +5.1 (func, FF)
+     - not run
+     - not run
+     - not read
+   * - ``signoff-top-9``
+     - top
+     - sign-off, whole (layout e10), with ``--record``: FAIL, electrical
+       (slew 325.5 ps at one pin, limit 320); shift-mode drop PASS
+     - 0.0 (func and shift, latch borrow)
+     - 0
+     - +1.9 (FF, capture)
+     - 376 (global route)
+     - 0
+     - 163,934 (die)

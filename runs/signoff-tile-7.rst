@@ -1,5 +1,5 @@
 signoff-tile-7: the tile signed off again with the mended RTL and bench
-======================================================================
+========================================================================
 
 The tile's RTL did not change in ``crossings-1``, but its sign-off runs the
 whole bench through the top's RTL (as ``prs_tb.dut.u_tile_0`` to ``_7``), and
