@@ -372,3 +372,22 @@ and fix of each run that decided something.
      - 376 (global route)
      - 0
      - 163,934 (die)
+   * - ``route-top-6`` (first build, not kept)
+     - top
+     - layout of commit ``3325c5b``, detailed route; partial sign-off
+       stopped after the functional session at SS
+     - -2.3 (sign-off, func)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 163,934 (die)
+   * - ``signoff-top-9`` (e11, not kept)
+     - top
+     - route stage again on a copy of e10 with a slew round added; dropped
+     - -11.5 (flow's timer)
+     - -82.6 (flow's timer)
+     - +12.0 (flow's timer, FF)
+     - not read
+     - not read
+     - 163,934 (die)

@@ -8,8 +8,10 @@ flow's scripts and settings are those of layout e9 (``route-top-5``); only
 the RTL changed, by three flops and the logic around them.
 
 A first build of commit ``3325c5b``, before the register file's mend of
-``4d2dc1a``, was routed too and not kept. Its partial sign-off run read the
-functional setup at SS 2.3 ps short on one collector register, behind three
+``4d2dc1a``, was routed too and not kept. Its partial sign-off run
+(``--only slack,electrical``, stopped once the functional session at SS had
+written its report) read the functional setup at SS 2.3 ps short on one
+collector register, behind three
 hold cells that the flow had put after the collector's reset gate and the
 last of which drove an 8 fF wire:
 
@@ -18,7 +20,7 @@ last of which drove an 8 fF wire:
    u_tile_4/vec_data[435] (prs_tile) ... _24767_/Y (AND2x2) hold44748 hold46073 hold47621 (HB1xp67, 8.15 fF)
    u_collector.vec_data[435]$_SDFF_PP0_/D    -0.0023   slack (VIOLATED)
 
-Layout e10 does not have this path; its sign-off is ``signoff-top-9``.
+On layout e10 sign-off reads no setup miss (``signoff-top-9``).
 
 Results
 -------

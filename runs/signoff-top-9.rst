@@ -72,6 +72,15 @@ Cells: 15,275 synthesized, 38,369 placed and routed; all levels 231,583.
 The shift-mode drop (``--only power,ir`` with the shift workload, 39
 minutes, after flat timing) passed: VDD 0.836%, VSS 1.105%.
 
+The project's own checks on the same build passed: ``make scan-tile
+scan-top scan-routed`` (153 chains, 80,360 bits checked after two captures
+on the routed netlists with 0 errors, and the routed chains equal to the
+committed maps), ``make check-targets`` (19 passed) and ``make
+clock-report`` at both levels (every mode and corner passed).
+
+The miss stands in ``signoff/pending`` as three rows, one for each mode's
+slew item.
+
 Attempt at the slew miss, not kept
 ----------------------------------
 
