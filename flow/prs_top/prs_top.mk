@@ -26,7 +26,7 @@ TOP_ROUTE_INPUTS := $(TOP_CONFIG) flow/prs_top/fastroute.tcl flow/prs_top/pre_gl
   flow/prs_top/global_route.tcl flow/prs_top/hold_cells.tcl flow/prs_top/route_repair.tcl flow/common/timing_summary.tcl \
   flow/prs_top/congestion_image.tcl
 TOP_FINAL_INPUTS := $(TOP_CONFIG) flow/prs_top/layer_rc.tcl flow/common/final_timing.tcl \
-  flow/common/timing_summary.tcl
+  flow/common/timing_summary.tcl flow/prs_top/route_eco.tcl flow/prs_top/route_eco.swaps
 
 # Hand-off views. The timing views are read without the port drivers, whose
 # cell would otherwise be counted into every arc of the model.
@@ -111,13 +111,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_defs,$(TOP_CONFIG),$(TOP_WORK),5_route)
 
-# top final report, extracted timing and the GDS merged with the tile's
+# top cell swaps on the routed database, final report, extracted timing and
+# the GDS merged with the tile's. The swaps stand where the platform's fill
+# stage would only copy the database.
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/grt.stamp FORCE
 	@$(STAMP) $@ $(TOP_WORK)/grt.stamp $(TOP_FINAL_INPUTS) $(FLOW_INPUTS) $(TOOL_INPUTS) \
 	  $(call flow_value,$(TOP_CONFIG),$(TOP_WORK),ADDITIONAL_GDS)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/final.stamp $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/prs_top/route_eco.tcl RUN_LOG_NAME_STEM=6_1_fill \
+	  ROUTE_ECO_SWAPS=$(CURDIR)/flow/prs_top/route_eco.swaps
+	$(TOP_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_FLOW) do-gds elapsed
 
 # picture of the routed top, about 1,600 pixels wide
