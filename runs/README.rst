@@ -391,3 +391,13 @@ and fix of each run that decided something.
      - not read
      - not read
      - 163,934 (die)
+   * - ``route-top-7``
+     - top
+     - layout e12: e10 with one delay cell swapped for a ``BUFx3`` on the
+       routed database, two nets routed again
+     - -0.0 (flow's timer)
+     - 0
+     - +11.9 (flow's timer, FF)
+     - 376 (global route of e10)
+     - 0
+     - 163,934 (die)
