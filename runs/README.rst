@@ -401,3 +401,13 @@ and fix of each run that decided something.
      - 376 (global route of e10)
      - 0
      - 163,934 (die)
+   * - ``release-2``
+     - tile and top
+     - release run in a fresh clone of ``96c77cb``: both levels SIGNOFF
+       PASS under the release bars (top on layout e12); every step passed
+     - 0.0 (top, func and shift, latch borrow); +15.7 (tile)
+     - 0
+     - +1.9 (top, FF, capture); +7.7 (tile, FF)
+     - 376 (global route)
+     - 0
+     - 163,934 (top die)
