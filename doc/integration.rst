@@ -76,13 +76,13 @@ block carry its supply straps, which your bumps land on.
      - Run
    * - Die
      - 668.682 x 245.16 um
-     - ``release-1.0``
+     - ``release-2``
    * - Routing layers of the top's signals
      - M2 to M7
-     - ``release-1.0``
+     - ``release-2``
    * - DRC and LVS of the merged GDS
      - pass
-     - ``release-1.0``
+     - ``release-2``
 
 Supply
 ------
@@ -141,22 +141,22 @@ added.
      - 7.37 mW
      - 0.195%
      - 0.182%
-     - ``signoff-tile-6``
+     - ``release-2``
    * - Tile, shift
      - 8.38 mW
      - 0.123%
      - 0.092%
-     - ``release-1.0``
+     - ``release-2``
    * - Top with its tiles, functional
-     - 94.62 mW (estimate)
-     - 1.156% (estimate)
-     - 1.129% (estimate)
-     - ``release-1.0``
+     - 94.49 mW (estimate)
+     - 1.118% (estimate)
+     - 1.131% (estimate)
+     - ``release-2``
    * - Top with its tiles, shift
-     - 75.69 mW (estimate)
+     - 75.50 mW (estimate)
      - 0.836% (estimate)
      - 1.105% (estimate)
-     - ``release-1.0``
+     - ``release-2``
    * - SRAM, functional
      - 9.41 mW, of which 4.41 mW from its Liberty model (estimate, layout
        h)
@@ -166,8 +166,8 @@ added.
    * - Both levels, worse rail, functional
      -
      -
-     - 1.35% of 2.4% (estimate)
-     - ``release-1.0`` with ``signoff-tile-6``
+     - 1.31% of 2.4% (estimate)
+     - ``release-2``
 
 Clocks and resets
 -----------------
@@ -226,25 +226,25 @@ clock, so the tester drives them like its other inputs.
      - FF
      - Run
    * - ``clk`` pin to the mean arrival at the registers
-     - 554.2
-     - 401.0
-     - 311.0
-     - ``release-1.0``
+     - 542.9
+     - 407.1
+     - 327.2
+     - ``release-2``
    * - Skew of the ``clk`` port registers against that mean (limit 50)
-     - 18.0
-     - 15.4
-     - 13.5
-     - ``release-1.0``
+     - 30.1
+     - 20.4
+     - 16.4
+     - ``release-2``
    * - Skew of the AXI port registers (limit 100)
-     - 6.1
-     - 4.7
-     - 3.6
-     - ``release-1.0``
+     - 2.1
+     - 2.5
+     - 3.3
+     - ``release-2``
    * - Clock pin slew at TT (limit 60)
      -
-     - 46.5
+     - 41.8
      -
-     - ``release-1.0``
+     - ``release-2``
 
 Timing views
 ------------
@@ -478,11 +478,12 @@ takes 366 shift cycles and does not invert.
      - 80,370 bits checked, 0 errors
      - ``scan-5``
    * - Spacing of the shift phases at SS, TT and FF
-     - 1.16 to 1.19, 0.75 to 0.76 and 0.53 ns
-     - ``release-1.0``
+     - 1.14 to 1.19, 0.73 to 0.76 and 0.51 to 0.53 ns (phases 0 to 2; the
+       sign-off reports no register arrival of its own on phase 3)
+     - ``release-2``
    * - ``test_clk`` pin to the mean arrival of ``shift_clk0`` at SS and FF
-     - 695.5 and 382.2 ps
-     - ``release-1.0``
+     - 673.0 and 393.5 ps
+     - ``release-2``
    * - Skew of the ``shift_clk0`` port registers (limit 250 ps)
-     - 12.0 to 20.4 ps
-     - ``release-1.0``
+     - 19.0 to 30.1 ps
+     - ``release-2``
