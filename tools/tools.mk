@@ -37,5 +37,7 @@ TOOL_INPUTS := $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/synth.tcl $(LAYOUT_SETTINGS_TC
 # OpenROAD Tcl script run by the place-and-route tool, which reads its databases: $(1) script
 layout_script = $(LAYPNR) -exit $(1)
 
-# Four-state simulation of a testbench: $(1) file list, $(2) top, $(3) log
-simulate = poppy sim -f $(1) --top $(2) --seed 1 >$(3) 2>&1
+# Four-state simulation of a testbench: $(1) file list, $(2) top, $(3) log.
+# The thread counts are fixed, like the layout's, so that a run repeats.
+SIM_THREADS := 4
+simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) >$(3) 2>&1
