@@ -359,7 +359,9 @@ Test hookup
      - in
      - High for the whole test and low in functional mode. Change it only
        while ``clk`` and ``test_clk`` are both stopped low, because the clock
-       muxes are plain gates. It selects the test clocks for every flop.
+       muxes are plain gates, and raise it only while ``axi_clk_out`` is low
+       too, so that the AXI flops take no edge when it falls. It selects the
+       test clocks for every flop.
    * - ``scan_en``
      - in
      - High to shift, low to capture. Hold it low while ``test_mode`` is

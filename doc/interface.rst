@@ -124,7 +124,9 @@ Top ports
      - south
      - Selects the test clocks for every flop. Change it only while
        ``clk`` and ``test_clk`` are both stopped low, because the clock
-       muxes are plain gates. A visit without a ``test_clk`` pulse then
+       muxes are plain gates, and raise it only while ``axi_clk_out`` is
+       low too. The divider then stands low when test mode ends, so no
+       clock mux makes an edge, and a visit without a ``test_clk`` pulse
        changes no core state.
    * - ``scan_en``
      - in
@@ -431,8 +433,8 @@ A transfer that the port takes while it is idle raises ``s_axi_bvalid`` or
 ``s_axi_rvalid`` at the fourth rising edge of ``axi_clk_out`` after the
 handshake that starts it: the later of the address and data handshakes of a
 write, or the address handshake of a read. A transfer sees ``STATUS`` and the
-counters as they stood in one cycle between that handshake and the edge that
-raises its response.
+counters as they stood in one cycle, from the cycle that ends with that
+handshake up to the edge that raises its response.
 
 .. list-table::
    :header-rows: 1
