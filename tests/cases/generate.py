@@ -37,6 +37,9 @@ import programs  # noqa: E402
 # and bits 127:96 when its response comes before it. A read in the pulsed mode expects bits 231:200 when
 # the pulsed transfer went through, acting after a core reset or taken before an AXI reset, and bits
 # 127:96 otherwise.
+#
+# A freeze line carries its length in clk cycles (247:232) and a flag (231) set when AXI operations are
+# queued before it, which asks the bench to find a transfer waiting for its response as test mode starts.
 OP_CYCLE = 0
 OP_WRITE = 1
 OP_READ = 2
@@ -56,6 +59,10 @@ MODE_EXACT = 0
 MODE_COUNTER = 1
 MODE_RESPONSE = 2
 MODE_PULSED = 3
+
+# Registers whose accesses neither wait for the pipe nor read its state, so that they may run across a
+# freeze whatever cycles the bench gives them
+STEADY_REGISTERS = (m.ADDR_ID, m.ADDR_READ_TILE)
 
 TRACE_DEPTH = 32768
 HEADER_DEPTH = 4096
@@ -104,6 +111,12 @@ class Trace:
         self.active: List[List[Beat]] = [[] for _ in range(m.STREAMS)]
         self.last_sync = -1000
         self.unsettled = False
+        self.pipe_bound = False
+
+        # The AXI clock divider's level after the edge that ends the latest line, and axi_clk_out at the
+        # falling edge of clk where that line was driven; None until a core reset clears the divider.
+        self.divider: Optional[bool] = None
+        self.axi_clock_high: Optional[bool] = None
 
     # tables
 
@@ -141,6 +154,9 @@ class Trace:
             word |= int(axi) << 162 | (delay & 0xFF) << 88 | (offset & 0xFFFF) << 72 | (length & 0xFFFF) << 56
         self.lines.append(word)
         self.unsettled = True
+        if op not in (OP_WRITE, OP_READ) or address not in STEADY_REGISTERS or mode != MODE_EXACT or first \
+                or busy or settled or pulse is not None:
+            self.pipe_bound = True
 
     def write(self, address: int, data: int, strobe: int = 0xF, idle: Optional[bool] = None, **options):
         response = self.chip.write(address, data, strobe, self.idle if idle is None else idle)
@@ -171,6 +187,7 @@ class Trace:
             raise ValueError(f"{self.name}: barrier while rst_n is held or being released")
         self.lines.append(OP_BARRIER << 252)
         self.unsettled = False
+        self.pipe_bound = False
 
     def wait_idle(self):
         if self.chip.enable:
@@ -220,6 +237,8 @@ class Trace:
             other.core_reset()
         self.operation(OP_PULSE_WRITE, address, data, response=response, delays=(0, 0, 0), abortable=True,
                        pulse=pulse)
+        if not axi:
+            self.divider = None
         # The pipe is idle at once after a core reset, unless the write set CTRL.enable.
         self.chip = through
         if not axi:
@@ -251,6 +270,7 @@ class Trace:
             self.chip.core_reset()
             self.chip.hold = 0
             self.idle = True
+            self.divider = None
         for target in following:
             self.read(target, delays=(0, 0, 0))
         self.barrier()
@@ -259,17 +279,34 @@ class Trace:
         self.chip.core_reset()
         self.chip.hold = 0
         self.idle = False
+        self.divider = None
         self.barrier()
 
     def freeze(self, cycles: int):
-        """Hold test_mode high for some cycles of clk with test_clk quiet, between two lines."""
-        if self.unsettled:
-            raise ValueError(f"{self.name}: test mode with AXI operations still queued")
-        self.lines.append(OP_FREEZE << 252 | cycles << 232)
+        """Hold test_mode high for some cycles of clk with test_clk quiet, between two lines.
+
+        Test mode starts where the last line was driven, which must be in a low phase of axi_clk_out.
+        Queued AXI operations may only touch the steady registers, and one of them is to be met waiting.
+        """
+        if self.pipe_bound:
+            raise ValueError(f"{self.name}: test mode with AXI operations on the pipe still queued")
+        if self.divider is None:
+            raise ValueError(f"{self.name}: test mode where the AXI clock's phase is not known")
+
+        # Play one more line when axi_clk_out would stand high. The divider holds its level through a
+        # visit without test_clk, so the AXI flops would take an extra edge as test mode ends.
+        if self.axi_clock_high:
+            self.tick()
+        if self.axi_clock_high:
+            raise ValueError(f"{self.name}: no low phase of axi_clk_out for the freeze")
+        self.lines.append(OP_FREEZE << 252 | cycles << 232 | int(self.unsettled) << 231)
 
     def shift(self, shift_cycles: int, check_cycles: int):
         self.barrier()
         self.lines.append(OP_SHIFT << 252 | shift_cycles << 232 | check_cycles << 216)
+
+        # The bench may spend idle cycles before the shift, and test_clk clears the divider.
+        self.divider = None
 
     # configuration
 
@@ -328,6 +365,14 @@ class Trace:
         slot = 0 if sync else self.phase
         if sync:
             self.last_sync = self.cycle
+
+        # follow the AXI clock divider, cleared at each edge where the core takes the reset
+        resetting = self.chip.resetting()
+        self.axi_clock_high = self.divider
+        if resetting:
+            self.divider = False
+        elif self.divider is not None:
+            self.divider = not self.divider
 
         beats = []
         for stream in range(m.STREAMS):
@@ -1665,6 +1710,17 @@ def run_shift(directory: Path):
     trace.idle_lines(12)
     trace.freeze(13)
     trace.drain()
+
+    # A read of ID queued behind a write of READ_TILE waits for its response through a freeze, and must
+    # still answer ID, not the word written before it, at its usual edge. Sixteen lines bring the freeze
+    # into that wait, which the bench checks.
+    trace.barrier()
+    trace.write(m.ADDR_READ_TILE, 7, delays=(0, 0, 0))
+    trace.read(m.ADDR_ID, delays=(0, 0, 0))
+    trace.read(m.ADDR_READ_TILE, delays=(0, 0, 0))
+    trace.idle_lines(16)
+    trace.freeze(10)
+    trace.barrier()
     trace.read_counters()
     trace.shift(560, 64)
     trace.finish(directory)
