@@ -411,3 +411,13 @@ and fix of each run that decided something.
      - 376 (global route)
      - 0
      - 163,934 (top die)
+   * - ``metastability-1``
+     - top
+     - resolution time and MTBF of the four synchronizer crossings at SS
+       and TT, from circuit simulation of their cells
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read

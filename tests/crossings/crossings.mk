@@ -25,3 +25,10 @@ crossings-sim:
 	  echo "crossings-sim: FAIL, log in $(CROSSINGS_LOG)"; exit 1; }
 	@grep '^crossings: ' $(CROSSINGS_LOG)
 	@grep -q '^crossings: PASS' $(CROSSINGS_LOG) || { echo "crossings-sim: FAIL, no pass line"; exit 1; }
+
+# Resolution time and MTBF of the synchronizers, from circuit simulation of
+# their cells at SS and TT, with the cells read from the routed top
+.PHONY: metastability
+metastability: $(TOP_RESULTS)/6_final.gds
+	python3 tests/metastability/characterize.py --corner SS --corner TT --jobs 4 \
+	  --netlist $(TOP_RESULTS)/6_final.v
