@@ -76,13 +76,13 @@ block carry its supply straps, which your bumps land on.
      - Run
    * - Die
      - 668.682 x 245.16 um
-     - ``release-2``
+     - ``release-3``
    * - Routing layers of the top's signals
      - M2 to M7
-     - ``release-2``
+     - ``release-3``
    * - DRC and LVS of the merged GDS
      - pass
-     - ``release-2``
+     - ``release-3``
 
 Supply
 ------
@@ -141,33 +141,33 @@ added.
      - 7.37 mW
      - 0.195%
      - 0.182%
-     - ``release-2``
+     - ``release-3``
    * - Tile, shift
      - 8.38 mW
      - 0.123%
      - 0.092%
-     - ``release-2``
+     - ``release-3``
    * - Top with its tiles, functional
      - 94.49 mW (estimate)
      - 1.118% (estimate)
      - 1.131% (estimate)
-     - ``release-2``
+     - ``release-3``
    * - Top with its tiles, shift
      - 75.50 mW (estimate)
      - 0.836% (estimate)
      - 1.105% (estimate)
-     - ``release-2``
+     - ``release-3``
    * - SRAM, functional
-     - 9.41 mW, of which 4.41 mW from its Liberty model (estimate, layout
-       h)
+     - 4.37 mW: 2.69 mW internal, from its Liberty model, 1.55 mW
+       switching on its output nets and 0.13 mW leakage (estimate)
      -
      -
-     - ``signoff-top-6``
+     - ``release-3``
    * - Both levels, worse rail, functional
      -
      -
      - 1.31% of 2.4% (estimate)
-     - ``release-2``
+     - ``release-3``
 
 Clocks and resets
 -----------------
@@ -229,22 +229,22 @@ clock, so the tester drives them like its other inputs.
      - 542.9
      - 407.1
      - 327.2
-     - ``release-2``
+     - ``release-3``
    * - Skew of the ``clk`` port registers against that mean (limit 50)
      - 30.1
      - 20.4
      - 16.4
-     - ``release-2``
+     - ``release-3``
    * - Skew of the AXI port registers (limit 100)
      - 2.1
      - 2.5
      - 3.3
-     - ``release-2``
+     - ``release-3``
    * - Clock pin slew at TT (limit 60)
      -
      - 41.8
      -
-     - ``release-2``
+     - ``release-3``
 
 Timing views
 ------------
@@ -482,10 +482,10 @@ takes 366 shift cycles and does not invert.
    * - Spacing of the shift phases at SS, TT and FF
      - 1.14 to 1.19, 0.73 to 0.76 and 0.51 to 0.53 ns (phases 0 to 2; the
        sign-off reports no register arrival of its own on phase 3)
-     - ``release-2``
+     - ``release-3``
    * - ``test_clk`` pin to the mean arrival of ``shift_clk0`` at SS and FF
      - 673.0 and 393.5 ps
-     - ``release-2``
+     - ``release-3``
    * - Skew of the ``shift_clk0`` port registers (limit 250 ps)
      - 19.0 to 30.1 ps
-     - ``release-2``
+     - ``release-3``

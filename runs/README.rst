@@ -421,3 +421,14 @@ and fix of each run that decided something.
      - not run
      - not run
      - not read
+   * - ``release-3``
+     - tile and top
+     - release run in a fresh clone of ``66f1267``: both levels SIGNOFF
+       PASS under the release bars (top on layout e12); every step passed,
+       every figure that of ``release-2``
+     - 0.0 (top, func and shift, latch borrow); +15.7 (tile)
+     - 0
+     - +1.9 (top, FF, capture); +7.7 (tile, FF)
+     - 376 (global route)
+     - 0
+     - 163,934 (top die)
