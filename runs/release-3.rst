@@ -91,8 +91,10 @@ Hand-off
 in the clone, 28 seconds: ``handoff: PASS``. Tile 27 files (278.9 MB), top
 27 files (1,150.2 MB).
 
-Not run here
-------------
+CI
+--
 
-CI was not part of this run; see the runs table for its result on the
-commit that records it.
+``bash .ci/run`` in a fresh clone of ``10e8a91`` (the code of ``66f1267``
+with the metastability script and this record) under
+``env -i PATH="$PATH" HOME=``, after this run: 12 of 12 steps passed in 17
+minutes 28 seconds.
