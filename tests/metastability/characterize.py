@@ -627,7 +627,17 @@ def read_netlist(path):
     return instances
 
 
-def trace_crossing(crossing, instances):
+def net_loads(instances):
+    """input pins on each net: net -> [(instance, cell, pin)]"""
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((name, cell, pin))
+    return loads
+
+
+def trace_crossing(crossing, instances, loads):
     """cells of a crossing in a netlist: first stage, path gates, second stage"""
     def only(pattern):
         names = [name for name in instances if re.match(pattern, name) and
@@ -642,11 +652,6 @@ def trace_crossing(crossing, instances):
         return [first_cell], [], first_pins["QN"]
     second = only(crossing["second"])
     second_cell, second_pins = instances[second]
-    loads = {}
-    for name, (cell, pins) in instances.items():
-        for pin, net in pins.items():
-            if pin not in OUTPUT_PINS:
-                loads.setdefault(net, []).append((name, cell, pin))
     # Walk forward from the first stage's QN, shortest path to the second's D.
     target = second_pins["D"]
     frontier = [(first_pins["QN"], [])]
@@ -667,23 +672,21 @@ def trace_crossing(crossing, instances):
     raise CheckError(f"{crossing['name']}: no path from {first}/QN to {second}/D in the netlist")
 
 
-def net_load(instances, net, liberty, wire):
+def net_load(loads, net, liberty, wire):
     total = wire
-    for name, (cell, pins) in instances.items():
-        for pin, pin_net in pins.items():
-            if pin_net == net and pin not in OUTPUT_PINS:
-                total += liberty.capacitance(cell, pin)
+    for _, cell, pin in loads.get(net, []):
+        total += liberty.capacitance(cell, pin)
     return total
 
 
 # Resolution time and MTBF
 
-def resolution(crossing, cells, path, liberty, options, instances=None, first_net=None):
+def resolution(crossing, cells, path, liberty, options, loads=None, first_net=None):
     """time left to the first stage past its clock to QN delay, in ps, and its parts"""
     first = cells[0]
     parts = {}
-    if instances is not None and first_net is not None:
-        load = net_load(instances, first_net, liberty, options.wire_load)
+    if loads is not None and first_net is not None:
+        load = net_load(loads, first_net, liberty, options.wire_load)
     else:
         load = liberty.capacitance(cells[1], "A") + options.wire_load if len(cells) > 1 else options.wire_load
     clock_to_q, slew = liberty.delay(first, "QN", "CLK", options.clock_slew, load)
@@ -754,13 +757,15 @@ def main():
     try:
         # cells of each crossing
         instances = None
+        loads = None
         traced = {}
         if arguments.netlist:
             say(f"reading {arguments.netlist}")
             instances = read_netlist(arguments.netlist)
+            loads = net_loads(instances)
         for crossing in CROSSINGS:
             if instances is not None:
-                cells, path, first_net = trace_crossing(crossing, instances)
+                cells, path, first_net = trace_crossing(crossing, instances, loads)
             else:
                 cells, path, first_net = crossing["cells"], [], None
             traced[crossing["name"]] = (cells, path, first_net)
@@ -804,7 +809,7 @@ def main():
             for crossing in CROSSINGS:
                 cells, path, first_net = traced[crossing["name"]]
                 result = results[(cells[0], crossing["arc"], corner)]
-                time_left, parts = resolution(crossing, cells, path, liberty, arguments, instances, first_net)
+                time_left, parts = resolution(crossing, cells, path, liberty, arguments, loads, first_net)
                 clock_hz = 1 / crossing["period"]
                 # The simulated delay stands in for the Liberty's where it is
                 # the longer, so that the window stays measured from it.
