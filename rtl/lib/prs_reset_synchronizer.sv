@@ -38,11 +38,16 @@ module prs_reset_synchronizer #(
   logic synchronized_n;
 
   if (AssertAtEdge) begin : g_at_edge
-    // The pin clears the first stage at once. The second is a plain flop, so
-    // the output asserts at the clock edge after the pin falls and releases
-    // on the second edge after it rises, and a flop that takes it at its D
-    // pin never sees it change within a cycle.
-    (* async_reg = "true" *) logic [1:0] stages;
+    // The pin clears the first stage at once; the second and third are plain
+    // flops. Each stage that samples an asynchronous change loads only the
+    // next stage, which takes its output a cycle later: the first stage
+    // samples the pin's rise, the second the first stage's fall. The third
+    // drives the output, which asserts at the second clock edge after the pin
+    // falls and releases at the third edge after it rises, so that the core
+    // takes the reset from the third edge after the fall to the third edge
+    // after the rise, and a flop that takes it at its D pin never sees it
+    // change within a cycle.
+    (* async_reg = "true" *) logic [2:0] stages;
 
     always_ff @(posedge clock or negedge clear_n) begin
       if (!clear_n) begin
@@ -53,10 +58,10 @@ module prs_reset_synchronizer #(
     end
 
     always_ff @(posedge clock) begin
-      stages[1] <= stages[0];
+      stages[2:1] <= stages[1:0];
     end
 
-    assign synchronized_n = stages[1];
+    assign synchronized_n = stages[2];
   end else begin : g_at_once
     // Assert at once, release on the second clock edge
     (* async_reg = "true" *) logic [1:0] stages;
