@@ -18,6 +18,9 @@ LATENCY = 20
 PARSE_STEPS = 8
 IDLE_CYCLES = 24
 
+# synchronizer stages behind the one that the pin clears
+RESET_STAGES = 2
+
 ID_VALUE = 0x50525301
 
 OKAY = 0
@@ -395,7 +398,8 @@ class Chip:
     def __init__(self):
         self.program = Program()
         self.mask_rows: List[Optional[int]] = [None] * PROFILES
-        self.hold = 0
+        self.pin_low_before = False
+        self.synchronizer = [False] * RESET_STAGES
         self.closed: List[int] = []
         self.core_reset()
 
@@ -416,7 +420,11 @@ class Chip:
 
     def resetting(self) -> bool:
         """Whether the core takes the reset at the edge that ends the next step."""
-        return self.hold > 0
+        return self.synchronizer[-1]
+
+    def reset_pending(self) -> bool:
+        """Whether the pin's last fall still has edges to reach, as the core takes or leaves the reset."""
+        return self.pin_low_before or any(self.synchronizer)
 
     def idle(self, cycle: int) -> bool:
         """STATUS.idle in a cycle: enable clear and no header accepted in the 24 cycles before it."""
@@ -501,13 +509,15 @@ class Chip:
         drops = [0] * STREAMS
         starts = []
 
-        # The core takes the reset from the second edge after the pin falls
-        # until the second edge after it rises, and runs as usual at the first.
+        # The pin moves in the middle of a step, so a step with rst_n low leaves
+        # it low in part of the next one too. A step with the pin low in any
+        # part of it leaves the synchronizer's first stage low at the edge that
+        # ends it, and the core takes the reset RESET_STAGES edges later: from
+        # the third edge after the pin falls to the third edge after it rises.
         resetting = self.resetting()
-        if not rst_n:
-            self.hold = 2
-        elif resetting:
-            self.hold -= 1
+        pin_low = not rst_n or self.pin_low_before
+        self.pin_low_before = not rst_n
+        self.synchronizer = [pin_low] + self.synchronizer[:-1]
         if resetting:
             self.core_reset()
             return StepResult(vector, accepts, drops)

@@ -239,29 +239,31 @@ def test_idle_needs_enable_clear():
 def test_start_in_the_first_cycle_after_a_core_reset_is_dropped():
     chip = configured_chip()
     chip.step(200, False, False, idle_streams())
-    for cycle in [201, 202]:
+    for cycle in [201, 202, 203]:
         assert chip.step(cycle, True, False, idle_streams()).drops == [0] * m.STREAMS
     streams = idle_streams()
     streams[0] = m.StreamInput(True, True, True, 0, bytes(16))
-    result = chip.step(203, True, True, streams)
+    result = chip.step(204, True, True, streams)
     assert result.drops[0] == 1 and result.accepts[0] == 0 and not result.starts
     assert chip.drop_count[0] == 1 and not chip.enable
 
 
-def test_core_reset_takes_the_second_edge_after_the_pin_falls():
+def test_core_reset_takes_the_third_edge_after_the_pin_falls():
     chip = configured_chip()
     chip.step(300, True, True, idle_streams())
     edges = []
-    for cycle, rst_n in [(301, False), (302, False), (303, True), (304, True), (305, True)]:
+    for cycle, rst_n in [(301, False), (302, False), (303, True), (304, True), (305, True), (306, True)]:
         edges.append(chip.resetting())
         streams = idle_streams()
         streams[cycle - 300] = m.StreamInput(True, True, True, 0, bytes(16))
         result = chip.step(cycle, rst_n, False, streams)
-        if cycle == 301:
-            assert result.starts == [1] and result.accepts[1] == 1 and chip.accept_count[1] == 1
-        elif cycle < 305:
+        if cycle < 303:
+            stream = cycle - 300
+            assert result.starts == [stream] and result.accepts[stream] == 1 and chip.accept_count[stream] == 1
+        elif cycle < 306:
             assert not result.starts and result.drops == [0] * m.STREAMS
-            assert not chip.busy() and chip.accept_count[1] == 0 and not chip.enable
+            assert not chip.busy() and chip.accept_count == [0] * m.STREAMS and not chip.enable
         else:
-            assert not result.starts and result.drops[5] == 1
-    assert edges == [False, True, True, True, False]
+            assert not result.starts and result.drops[6] == 1
+    assert edges == [False, False, True, True, True, False]
+    assert not chip.reset_pending()

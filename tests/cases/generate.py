@@ -183,7 +183,7 @@ class Trace:
     def barrier(self):
         if self.chip.busy() or any(self.active) or any(self.queues):
             raise ValueError(f"{self.name}: barrier with headers in flight")
-        if self.chip.hold or not self.rst_n:
+        if self.chip.reset_pending() or not self.rst_n:
             raise ValueError(f"{self.name}: barrier while rst_n is held or being released")
         self.lines.append(OP_BARRIER << 252)
         self.unsettled = False
@@ -242,7 +242,6 @@ class Trace:
         # The pipe is idle at once after a core reset, unless the write set CTRL.enable.
         self.chip = through
         if not axi:
-            self.chip.hold = 0
             self.idle = not self.chip.enable
         for target in readback:
             read_response, value = through.read(target, self.idle)
@@ -268,7 +267,6 @@ class Trace:
                        after=before, pulse=pulse)
         if not pulse[0]:
             self.chip.core_reset()
-            self.chip.hold = 0
             self.idle = True
             self.divider = None
         for target in following:
@@ -277,7 +275,6 @@ class Trace:
 
     def _after_cross_reset(self):
         self.chip.core_reset()
-        self.chip.hold = 0
         self.idle = False
         self.divider = None
         self.barrier()
@@ -948,7 +945,7 @@ def run_sync(directory: Path):
     trace.drain()
 
     # a lone hdr_sync at several cycles around the release of rst_n
-    for offset in [-2, 0, 1, 2, 3, 6]:
+    for offset in [-2, -1, 1, 2, 3, 4, 7]:
         trace.sync_period = 0
         for line in range(-3, 0):
             trace.tick(rst_n=False, sync=line == offset)
@@ -1002,7 +999,7 @@ def run_resets(directory: Path):
     traffic_burst(trace, 60, 5)
     for _ in range(60):
         trace.tick()
-    while trace.phase != 3:
+    while trace.phase != 2:
         trace.tick()
     trace.tick(rst_n=False)
     trace.operation(OP_READ, m.ADDR_CTRL, 0, first=True, delays=(0, 0, 0))
@@ -1057,6 +1054,7 @@ def run_resets(directory: Path):
     # the held-back read is meant to meet both resets
     trace.unsettled = False
     trace.tick(rst_n=False)
+    trace.tick()
     trace.tick()
     trace.tick(aresetn=False)
     trace.tick()
