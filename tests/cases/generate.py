@@ -38,6 +38,8 @@ import programs  # noqa: E402
 # the pulsed transfer went through, acting after a core reset or taken before an AXI reset, and bits
 # 127:96 otherwise.
 #
+# A reset edges line carries no fields: the bench places core reset pulses of its own and follows each edge.
+#
 # A freeze line carries its length in clk cycles (247:232) and a flag (231) set when AXI operations are
 # queued before it, which asks the bench to find a transfer waiting for its response as test mode starts.
 OP_CYCLE = 0
@@ -53,6 +55,7 @@ OP_POLL_IDLE = 10
 OP_FREEZE = 11
 OP_PULSE_WRITE = 12
 OP_PULSE_READ = 13
+OP_RESET_EDGES = 14
 OP_END = 15
 
 MODE_EXACT = 0
@@ -276,6 +279,15 @@ class Trace:
     def _after_cross_reset(self):
         self.chip.core_reset()
         self.idle = False
+        self.divider = None
+        self.barrier()
+
+    def reset_edges(self):
+        """Core reset pulses that the bench places itself and follows edge by edge on axi_clk_out."""
+        self.barrier()
+        self.lines.append(OP_RESET_EDGES << 252)
+        self.chip.core_reset()
+        self.idle = True
         self.divider = None
         self.barrier()
 
@@ -995,6 +1007,12 @@ def run_resets(directory: Path):
     configure_reference(trace)
     trace.set_enable(True)
 
+    # the edges at which the core takes and leaves the reset
+    core_reset_edges(trace)
+    trace.reset_edges()
+    configure_reference(trace, profiles=[])
+    trace.set_enable(True)
+
     # rst_n alone in mid-traffic, released so that slot 0 with hdr_sync is the first cycle after it
     traffic_burst(trace, 60, 5)
     for _ in range(60):
@@ -1084,6 +1102,42 @@ def run_resets(directory: Path):
     traffic_burst(trace, 6, 5)
     closing(trace)
     trace.finish(directory)
+
+
+def core_reset_edges(trace: Trace):
+    """Headers on both sides of a core reset, placed at the edges where it starts and ends.
+
+    Vectors come in every cycle as rst_n falls. The first and second edges after the fall still give one
+    each, and the third takes the reset. After the rise the third edge still takes the reset, so a start
+    there is dropped without being counted, while a start at the fourth counts as a drop, since CTRL.enable
+    is clear.
+    """
+    traffic_burst(trace, 4, 4)
+    trace.run_starts()
+    trace.idle_lines(10)
+
+    # the output of the k-th edge after the fall shows in cycle fall + k
+    fall = trace.cycle
+    trace.tick(rst_n=False)
+    trace.idle_lines(4)
+    given = [bool(trace.lines[trace.cycle_lines[fall + edge]] >> 232 & 0xFFFF) for edge in (1, 2, 3)]
+    if given != [True, True, False]:
+        raise ValueError(f"{trace.name}: vectors {given} after the first three edges after rst_n falls")
+
+    # one-beat starts at the third and fourth edges after the rise
+    trace.tick(rst_n=True)
+    trace.tick()
+    quiet = trace.phase
+    counted = (quiet + 1) % m.STREAMS
+    for stream in (quiet, counted):
+        trace.send(stream, trace.pool[stream], 1, 0)
+    trace.idle_lines(4)
+    if trace.chip.drop_count[quiet] != 0 or trace.chip.drop_count[counted] != 1:
+        raise ValueError(f"{trace.name}: drops {trace.chip.drop_count} after starts around the release")
+    trace.read(m.drop_count_addr(quiet))
+    trace.read(m.drop_count_addr(counted))
+    trace.read(m.accept_count_addr(counted))
+    trace.wait_idle()
 
 
 def run_pulses(directory: Path):
