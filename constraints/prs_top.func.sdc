@@ -61,8 +61,8 @@ set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 
 # Core reset
 # Bound rst_n to one core period and drop its hold check, because the pin is
-# asynchronous. It reaches only the clear pin of its synchronizer's first
-# stage, whose output a plain flop takes at the next clock edge.
+# asynchronous. It reaches only the clear pin of the first of its
+# synchronizer's three stages, whose output two plain flops take in turn.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -249,13 +249,17 @@ Their rows follow.
        writes take at their D pins fell at any time in the cycle: a fall in
        a flop's setup window could give ``axi_clk`` a runt edge or write a
        row or program word at a partly cleared address, which no reset
-       repairs.
+       repairs. A plain second stage that drove the reset itself had only
+       the slack of the reset net's slowest path to resolve a fall in its
+       own window.
      - serious
-     - The pin clears only the first stage, and a plain second stage asserts
-       the core reset at the next clock edge.
+     - The pin clears only the first of three stages. The second, which
+       samples the pin's fall, loads only the third, which drives the core
+       reset a cycle later, so the core takes it at the third clock edge.
      - ``make crossings-sim`` (the reset at those D pins changes only at
        ``clk`` edges while ``rst_n`` falls at 100 points of the cycle);
-       ``pulses``
+       ``pulses``; ``make metastability`` (resolution time of each stage
+       that samples the pin)
    * - P11
      - The register file's request flop took the AXI side's request, which
        the AXI reset drops at once, and fed it through logic of different

@@ -193,9 +193,10 @@ Clocks and resets
        ``test_mode`` high.
    * - ``rst_n``
      - in
-     - Core reset, active low. It is asserted asynchronously, and a two-flop
-       synchronizer on ``clk`` takes it into the core at the second clock
-       edge after it falls and releases it two edges after it rises.
+     - Core reset, active low. It is asserted asynchronously, and a
+       three-flop synchronizer on ``clk`` takes it into the core at the
+       third clock edge after it falls and releases it three edges after it
+       rises.
    * - ``s_axi_aresetn``
      - in
      - AXI reset, active low. It is asserted asynchronously and released by a

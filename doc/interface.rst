@@ -40,8 +40,9 @@ Top ports
      - in
      - south
      - Core reset, active low, asynchronous assertion. It is synchronized
-       to ``clk``: the core takes it at the second rising edge after the pin
-       falls and is released two edges after the pin rises (see `Resets`_).
+       to ``clk``: the core takes it at the third rising edge after the pin
+       falls and is released three edges after the pin rises (see
+       `Resets`_).
    * - ``hdr_sync``
      - in
      - west
@@ -464,10 +465,11 @@ Resets
 ``CTRL``, ``READ_TILE``, ``PARSE_START``, the TCAM valid bits, the field map
 enables and the mask staging register. The mask table SRAM and the
 configuration bits that no reset clears keep their contents. The pin may fall
-at any time. The core runs on at the first rising edge of ``clk`` after it
-falls and takes the reset at the second, so that the reset reaches every flop
-at a clock edge. The reset ends two edges after the pin rises, and the core
-runs again from the next edge.
+at any time. The core runs on at the first two rising edges of ``clk`` after
+it falls and takes the reset at the third, so that the reset reaches every
+flop at the same clock edge. The reset ends three edges after the pin rises,
+and the core runs again from the next edge. A pulse that falls and rises
+between two edges resets the core at one edge, the third after it.
 
 While the core is in reset, ``axi_clk_out`` is low and the AXI port makes no
 progress, and headers are dropped without being counted. A transfer that the

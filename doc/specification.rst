@@ -256,11 +256,15 @@ periods after it. The testbench asserts this rule.
 Resets
 ------
 
-``rst_n`` enters a synchronizer on ``clk`` whose first stage the pin clears
-at once and whose second stage is a plain flop. Its output is the synchronous
-reset of the top's core flops and of every tile. It asserts at the clock edge
-after the pin falls and releases at the second edge after the pin rises, so
-it changes only at clock edges. The divider, the mask table access flops and
+``rst_n`` enters a synchronizer of three stages on ``clk``. The pin clears
+the first stage at once, and the second and third are plain flops. The
+output is the synchronous reset of the top's core flops and of every tile.
+It asserts at the second clock edge after the pin falls and releases at the
+third edge after the pin rises, so it changes only at clock edges. The
+second stage is the first flop to sample the pin's fall and the first stage
+the first to sample its rise. Each loads only the stage after it, so it has
+a whole cycle to resolve before any other flop acts on its output. The
+divider, the mask table access flops and
 the program writes, whose effects outlive a reset, take it at their D pins
 and never see it change within a cycle. In test mode the synchronizer is
 bypassed by the pin, and the pin no longer clears the first stage, so that
