@@ -37,7 +37,7 @@ TIES = {"D": 1, "SETN": 1, "RESETN": 1, "SE": 0, "SI": 0}
 
 # The synchronizers of prs_top. Each names its two stages, the clock period
 # and the arc of the first stage that the asynchronous event reaches. The
-# cells are those of the routed netlist of layout e12; --netlist reads them
+# cells are those of the routed netlist of layout e13; --netlist reads them
 # from another netlist instead.
 CROSSINGS = [
     {
@@ -46,7 +46,7 @@ CROSSINGS = [
         "second": r"u_core_reset_synchronizer\.g_at_edge\.stages\[1\]",
         "period": 1000 * PS,
         "arc": "RESETN rise",
-        "cells": ["DFFASRHQNx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R", "DFFHQNx1_ASAP7_75t_SL"],
+        "cells": ["DFFASRHQNx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R", "DFFHQNx1_ASAP7_75t_R"],
     },
     {
         "name": "AXI reset release",
@@ -54,7 +54,8 @@ CROSSINGS = [
         "second": r"u_axi_reset_synchronizer\.g_at_once\.stages\[1\]",
         "period": 2000 * PS,
         "arc": "RESETN rise",
-        "cells": ["DFFASRHQNx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R", "DFFASRHQNx1_ASAP7_75t_SL"],
+        "cells": ["DFFASRHQNx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R", "HB1xp67_ASAP7_75t_R", "HB1xp67_ASAP7_75t_R",
+                  "DFFASRHQNx1_ASAP7_75t_SL"],
     },
     {
         "name": "request drop",
@@ -62,17 +63,16 @@ CROSSINGS = [
         "second": r"u_register_file\.request_seen\b",
         "period": 1000 * PS,
         "arc": "D fall",
-        "cells": ["SDFHx1_ASAP7_75t_R", "BUFx3_ASAP7_75t_R", "NOR2x1_ASAP7_75t_L", "SDFHx1_ASAP7_75t_R"],
+        "cells": ["SDFHx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R", "AND2x2_ASAP7_75t_R", "HB1xp67_ASAP7_75t_R",
+                  "HB1xp67_ASAP7_75t_R", "SDFHx1_ASAP7_75t_R"],
     },
-    # The core reset asserts through stage 1 alone, whose output is the core
-    # reset net, so no second stage follows it.
     {
         "name": "core reset assertion",
         "first": r"u_core_reset_synchronizer\.g_at_edge\.stages\[1\]",
-        "second": None,
+        "second": r"u_core_reset_synchronizer\.g_at_edge\.stages\[2\]",
         "period": 1000 * PS,
         "arc": "D fall",
-        "cells": ["DFFHQNx1_ASAP7_75t_SL"],
+        "cells": ["DFFHQNx1_ASAP7_75t_R", "INVx1_ASAP7_75t_R", "DFFHQNx1_ASAP7_75t_SL"],
     },
 ]
 
@@ -648,8 +648,6 @@ def trace_crossing(crossing, instances, loads):
 
     first = only(crossing["first"])
     first_cell, first_pins = instances[first]
-    if crossing["second"] is None:
-        return [first_cell], [], first_pins["QN"]
     second = only(crossing["second"])
     second_cell, second_pins = instances[second]
     # Walk forward from the first stage's QN, shortest path to the second's D.
@@ -691,8 +689,6 @@ def resolution(crossing, cells, path, liberty, options, loads=None, first_net=No
         load = liberty.capacitance(cells[1], "A") + options.wire_load if len(cells) > 1 else options.wire_load
     clock_to_q, slew = liberty.delay(first, "QN", "CLK", options.clock_slew, load)
     parts["clock to QN"] = clock_to_q
-    if crossing["second"] is None:
-        return None, parts
     gates = 0.0
     for index, cell in enumerate(cells[1:-1]):
         in_pin = path[index][2] if path else "A"
@@ -714,10 +710,6 @@ def mtbf_years(tau, window_zero, resolution_ps, clock_hz, event_hz):
     if exponent > 700:
         return math.inf
     return math.exp(exponent) / (window_zero * PS * clock_hz * event_hz) / YEAR
-
-
-def required_resolution(tau, window_zero, clock_hz, event_hz, years):
-    return tau * math.log(years * YEAR * window_zero * PS * clock_hz * event_hz)
 
 
 def main():
@@ -771,7 +763,7 @@ def main():
             traced[crossing["name"]] = (cells, path, first_net)
             say(f"{crossing['name']}: {' -> '.join(cell.replace('_ASAP7_75t', '') for cell in cells)}")
         if instances is None:
-            say("cells as in the routed netlist of layout e12; --netlist reads them from another")
+            say("cells as in the routed netlist of layout e13; --netlist reads them from another")
 
         # characterize every first-stage arc at every corner
         cases = []
@@ -815,13 +807,6 @@ def main():
                 # the longer, so that the window stays measured from it.
                 lag = max(0.0, result["nominal"] - parts["clock to QN"])
                 detail = ", ".join(f"{name} {value:.1f}" for name, value in parts.items())
-                if time_left is None:
-                    need = required_resolution(result["tau"], result["T0"], clock_hz, worst, 1e6)
-                    need_real = required_resolution(result["tau"], result["T0"], clock_hz, real, 1e6)
-                    say(f"{crossing['name']}: {detail} ps; no second stage, so the worst setup slack from "
-                        f"the flop is the resolution time; 1e6 years need {need:.1f} ps at {worst:g} "
-                        f"events/s, {need_real:.1f} ps at {real:g}")
-                    continue
                 time_left -= lag
                 # show how far a 20% longer tau, with T0 taken at the same t0, moves the figure
                 slower = 1.2 * result["tau"]
