@@ -25,8 +25,12 @@ TOP_CTS_INPUTS := $(TOP_CONFIG) flow/prs_top/flow.sdc flow/prs_top/clock_prepare
 TOP_ROUTE_INPUTS := $(TOP_CONFIG) flow/prs_top/fastroute.tcl flow/prs_top/pre_global_route.tcl \
   flow/prs_top/global_route.tcl flow/prs_top/hold_cells.tcl flow/prs_top/route_repair.tcl flow/common/timing_summary.tcl \
   flow/prs_top/congestion_image.tcl
+# A list of cell swaps on the routed database, run in place of the fill
+# stage when set. A list names the instances of one layout, so none is set
+# by default.
+TOP_ECO_SWAPS ?=
 TOP_FINAL_INPUTS := $(TOP_CONFIG) flow/prs_top/layer_rc.tcl flow/common/final_timing.tcl \
-  flow/common/timing_summary.tcl flow/prs_top/route_eco.tcl flow/prs_top/route_eco.swaps
+  flow/common/timing_summary.tcl $(if $(TOP_ECO_SWAPS),flow/prs_top/route_eco.tcl $(TOP_ECO_SWAPS))
 
 # Hand-off views. The timing views are read without the port drivers, whose
 # cell would otherwise be counted into every arc of the model.
@@ -111,16 +115,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_defs,$(TOP_CONFIG),$(TOP_WORK),5_route)
 
-# top cell swaps on the routed database, final report, extracted timing and
-# the GDS merged with the tile's. The swaps stand where the platform's fill
-# stage would only copy the database.
+# top fill stage, or the cell swaps in its place, final report, extracted
+# timing and the GDS merged with the tile's. The platform's fill stage only
+# copies the database.
 $(TOP_WORK)/final.stamp: $(TOP_WORK)/grt.stamp FORCE
 	@$(STAMP) $@ $(TOP_WORK)/grt.stamp $(TOP_FINAL_INPUTS) $(FLOW_INPUTS) $(TOOL_INPUTS) \
 	  $(call flow_value,$(TOP_CONFIG),$(TOP_WORK),ADDITIONAL_GDS)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/final.stamp $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/prs_top/route_eco.tcl RUN_LOG_NAME_STEM=6_1_fill \
-	  ROUTE_ECO_SWAPS=$(CURDIR)/flow/prs_top/route_eco.swaps
+	$(if $(TOP_ECO_SWAPS),$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/prs_top/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_fill ROUTE_ECO_SWAPS=$(abspath $(TOP_ECO_SWAPS)),$(TOP_FLOW) do-6_1_fill)
 	$(TOP_FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_FLOW) do-gds elapsed
 
