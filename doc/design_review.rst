@@ -258,8 +258,10 @@ Their rows follow.
        reset a cycle later, so the core takes it at the third clock edge.
      - ``make crossings-sim`` (the reset at those D pins changes only at
        ``clk`` edges while ``rst_n`` falls at 100 points of the cycle);
-       ``pulses``; ``make metastability`` (resolution time of each stage
-       that samples the pin)
+       ``pulses``; ``resets`` (the core takes the reset from the third
+       edge after the pin falls to the third after it rises, for long and
+       short pulses); ``make metastability`` (resolution time of each
+       stage that samples the pin)
    * - P11
      - The register file's request flop took the AXI side's request, which
        the AXI reset drops at once, and fed it through logic of different
