@@ -2,8 +2,8 @@ name,figure,value
 prs_tile,bench_cycles,6148
 prs_tile,bench_latency_cycles,20
 prs_tile,bench_latency_spread_cycles,0
-prs_tile,bench_shift_end_ns,6087
-prs_tile,bench_shift_start_ns,2968
+prs_tile,bench_shift_end_ns,6162
+prs_tile,bench_shift_start_ns,3043
 prs_tile,bench_throughput_pct,100
 prs_tile,bench_traffic_end_ns,5842
 prs_tile,bench_traffic_start_ns,2643
@@ -22,21 +22,21 @@ prs_tile,wire_length_um,300118
 prs_top,bench_cycles,6148
 prs_top,bench_latency_cycles,20
 prs_top,bench_latency_spread_cycles,0
-prs_top,bench_shift_end_ns,6087
-prs_top,bench_shift_start_ns,2968
+prs_top,bench_shift_end_ns,6162
+prs_top,bench_shift_start_ns,3043
 prs_top,bench_throughput_pct,100
 prs_top,bench_traffic_end_ns,5842
 prs_top,bench_traffic_start_ns,2643
-prs_top,cell_area_um2,4247.58
+prs_top,cell_area_um2,4151.06
 prs_top,core_area_um2,154676
 prs_top,die_area_um2,163934
 prs_top,excepted_endpoints,2314
 prs_top,exceptions,15
-prs_top,hold_slack_ns,0.001893
+prs_top,hold_slack_ns,0.003917
 prs_top,max_delays_ns,3
 prs_top,period_ns,1
 prs_top,power_mw,94.491
 prs_top,setup_slack_ns,0
-prs_top,synth_cells,15275
-prs_top,timed_endpoints,34241
-prs_top,wire_length_um,1.87977e+06
+prs_top,synth_cells,15225
+prs_top,timed_endpoints,34244
+prs_top,wire_length_um,1.89731e+06
