@@ -432,3 +432,23 @@ and fix of each run that decided something.
      - 376 (global route)
      - 0
      - 163,934 (top die)
+   * - ``route-top-8``
+     - top
+     - layout e13: the three-stage core reset synchronizer, no cell swap;
+       sign-off's timing groups pass (slew 302.7 ps at SS)
+     - -0.0 (flow's timer)
+     - 0
+     - +11.2 (flow's timer, FF)
+     - 508 (global route)
+     - 0
+     - 163,934 (die)
+   * - ``metastability-2``
+     - top
+     - resolution time and MTBF of the four synchronizer crossings on
+       layout e13, the core reset assertion through its own next stage
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
