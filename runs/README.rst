@@ -452,3 +452,24 @@ and fix of each run that decided something.
      - not run
      - not run
      - not read
+   * - ``signoff-top-10``
+     - top
+     - sign-off, whole (layout e13), with ``--record``: every check but
+       levels passed (no tile run beside it, so the tiles' power counted
+       as zero)
+     - 0.0 (func and shift, latch borrow)
+     - 0
+     - +3.9 (FF, capture)
+     - 508 (global route)
+     - 0
+     - 163,934 (die)
+   * - ``release-4``
+     - tile and top
+     - release run of ``2ae6aa7``: both levels SIGNOFF PASS under the
+       release bars (top on layout e13); every step passed
+     - 0.0 (top, func and shift, latch borrow); +15.7 (tile)
+     - 0
+     - +3.9 (top, FF, capture); +7.7 (tile, FF)
+     - 508 (global route)
+     - 0
+     - 163,934 (top die)
