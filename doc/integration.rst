@@ -76,13 +76,13 @@ block carry its supply straps, which your bumps land on.
      - Run
    * - Die
      - 668.682 x 245.16 um
-     - ``release-3``
+     - ``release-4``
    * - Routing layers of the top's signals
      - M2 to M7
-     - ``release-3``
+     - ``release-4``
    * - DRC and LVS of the merged GDS
      - pass
-     - ``release-3``
+     - ``release-4``
 
 Supply
 ------
@@ -141,33 +141,33 @@ added.
      - 7.37 mW
      - 0.195%
      - 0.182%
-     - ``release-3``
+     - ``release-4``
    * - Tile, shift
      - 8.38 mW
      - 0.123%
      - 0.092%
-     - ``release-3``
+     - ``release-4``
    * - Top with its tiles, functional
-     - 94.49 mW (estimate)
-     - 1.118% (estimate)
-     - 1.131% (estimate)
-     - ``release-3``
+     - 95.07 mW (estimate)
+     - 1.158% (estimate)
+     - 1.132% (estimate)
+     - ``release-4``
    * - Top with its tiles, shift
-     - 75.50 mW (estimate)
+     - 75.81 mW (estimate)
      - 0.836% (estimate)
-     - 1.105% (estimate)
-     - ``release-3``
+     - 1.106% (estimate)
+     - ``release-4``
    * - SRAM, functional
-     - 4.37 mW: 2.69 mW internal, from its Liberty model, 1.55 mW
+     - 4.38 mW: 2.69 mW internal, from its Liberty model, 1.56 mW
        switching on its output nets and 0.13 mW leakage (estimate)
      -
      -
-     - ``release-3``
+     - ``release-4``
    * - Both levels, worse rail, functional
      -
      -
-     - 1.31% of 2.4% (estimate)
-     - ``release-3``
+     - 1.35% of 2.4% (estimate)
+     - ``release-4``
 
 Clocks and resets
 -----------------
@@ -227,25 +227,25 @@ clock, so the tester drives them like its other inputs.
      - FF
      - Run
    * - ``clk`` pin to the mean arrival at the registers
-     - 542.9
-     - 407.1
-     - 327.2
-     - ``release-3``
+     - 539.9
+     - 400.0
+     - 317.5
+     - ``release-4``
    * - Skew of the ``clk`` port registers against that mean (limit 50)
-     - 30.1
-     - 20.4
-     - 16.4
-     - ``release-3``
+     - 28.3
+     - 18.3
+     - 14.7
+     - ``release-4``
    * - Skew of the AXI port registers (limit 100)
-     - 2.1
-     - 2.5
-     - 3.3
-     - ``release-3``
+     - 3.0
+     - 3.4
+     - 4.0
+     - ``release-4``
    * - Clock pin slew at TT (limit 60)
      -
-     - 41.8
+     - 39.2
      -
-     - ``release-3``
+     - ``release-4``
 
 Timing views
 ------------
@@ -478,15 +478,15 @@ takes 366 shift cycles and does not invert.
      - 324
      - ``scan-4``
    * - Shift simulation on the routed netlist
-     - 80,370 bits checked, 0 errors
-     - ``scan-5``
+     - 80,360 bits checked, 0 errors
+     - ``release-4``
    * - Spacing of the shift phases at SS, TT and FF
-     - 1.14 to 1.19, 0.73 to 0.76 and 0.51 to 0.53 ns (phases 0 to 2; the
+     - 1.17 to 1.18, 0.75 to 0.76 and 0.52 to 0.54 ns (phases 0 to 2; the
        sign-off reports no register arrival of its own on phase 3)
-     - ``release-3``
+     - ``release-4``
    * - ``test_clk`` pin to the mean arrival of ``shift_clk0`` at SS and FF
-     - 673.0 and 393.5 ps
-     - ``release-3``
+     - 696.3 and 396.5 ps
+     - ``release-4``
    * - Skew of the ``shift_clk0`` port registers (limit 250 ps)
-     - 19.0 to 30.1 ps
-     - ``release-3``
+     - 13.6 to 29.9 ps
+     - ``release-4``
