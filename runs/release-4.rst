@@ -2,8 +2,8 @@ release-4: the release run of the three-stage core reset synchronizer
 =====================================================================
 
 ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_CORES=8`` ran in a clone of
-commit ``2ae6aa7`` from 00:52 to 02:41 UTC on 2026-12-24 (1 hour 49 minutes). The clone's
-build folder had been filled from empty at commit ``db8b98d`` by the first
+commit ``2ae6aa7`` from 00:52 to 02:41 UTC on 2026-12-24 (1 hour 49
+minutes). The clone's build folder had been filled from empty at commit ``db8b98d`` by the first
 attempt below; the commits between change only ``runs/signoff.csv`` and
 the top's chain map, so every layout stage found its inputs unchanged and
 the views were not built again. The RTL differs from that of ``release-3``

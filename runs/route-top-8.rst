@@ -55,9 +55,11 @@ figure of this placement. The global route's overflow is too, and the
 ``grt_overflow`` row stays open.
 
 Sign-off's timing groups on this layout, ``signoff run signoff/prs_top.toml
---only timing -j 8``, passed in 30 minutes before the release run was
-started. The worst slew at SS is 302.7 ps, at ``u_collector_stage_3/_0332_/C``
-against the 320 ps limit, so no cell swap is needed:
+--only timing -j 8``, all passed in 52 minutes. The electrical and slack
+groups had passed after 30 minutes, before the first release attempt was
+started. The worst slew at SS is 302.7 ps, at
+``u_collector_stage_3/_0332_/C`` against the 320 ps limit, so no cell swap
+is needed:
 
 .. code-block:: text
 
@@ -65,6 +67,11 @@ against the 320 ps limit, so no cell swap is needed:
    PASS  parasitics   3 of 3 items passed, 1796 s
    PASS  slack        57 of 57 items passed, 1796 s
    PASS  corners      14 of 14 items passed, 1796 s
+   PASS  constrained  26 of 26 items passed, 3144 s
+   PASS  clocks       18 of 18 items passed, 3144 s
+   PASS  exceptions   3 of 3 items passed, 3144 s
+   PASS  sdc          30 of 30 items passed, 3147 s
+   SIGNOFF PARTIAL prs_top (not signed off): 8 passed; not run: lock, design, ...
 
 The build took about 12 minutes from synthesis to the views. A second
 build after a comment changed in the functional constraints gave the same
