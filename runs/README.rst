@@ -452,6 +452,17 @@ and fix of each run that decided something.
      - not run
      - not run
      - not read
+   * - ``release-4`` (first attempt)
+     - tile and top
+     - release run in a fresh clone of ``db8b98d``: both levels built from
+       empty; the tile's whole run FAIL, record (shift window 3043 ns,
+       recorded 2968); stopped during the top's whole run
+     - +15.7 (tile)
+     - 0
+     - +7.7 (tile, FF)
+     - not read
+     - 0
+     - 10,786.9 (tile die)
    * - ``signoff-top-10``
      - top
      - sign-off, whole (layout e13), with ``--record``: every check but
